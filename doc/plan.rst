@@ -1,0 +1,593 @@
+Yellowwood-USID specification
+=============================
+
+Yellowwood-USID is the SRv6 micro-SID local function lookup of a 12.8 Tb/s
+leaf switch, built in ASAP7 at 1.125 GHz (889 ps). The chip carries four of
+these blocks, one for each quarter of its ports. Each block has four
+identical lookup pipes that take one header per cycle each, a shared ECMP
+partition that chooses a member for adjacency cross-connects, and a top
+level with the AHB-Lite slave, the update queue and the sequencer. Every
+result leaves exactly 16 core cycles after its header arrived, whatever the
+action, because the next stage of the switch schedules results by count.
+
+The ports and registers, with every outcome that software or the parser can
+observe, are in the interface specification (doc/interface.rst). This page
+explains how the block works and derives its main sizes and margins.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (module)
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - ``usid_top``
+     - the block
+     - 10,000
+     - none of its own
+   * - ``usid_pipe``
+     - ``u_pipe0`` to ``u_pipe3``, one hardened abstract
+     - 20,000 each
+     - six ``fakeram7_256x34``
+   * - ``usid_ecmp``
+     - ``u_ecmp``
+     - 22,000
+     - sixteen ``fakeram7_256x32``
+
+Both partitions are instantiated with no parameter override, so the four
+pipes share one netlist, one LEF and one Liberty set. The number of ranges
+in each pipe, ``NUM_RANGES`` in ``usid_pkg``, is the sizing parameter
+(planned 32, accepted 16 to 48). Its value is set from the first cell count
+and recorded in the run table.
+
+Normal operation
+----------------
+
+A header is a 128-bit destination, a 188-bit flow key, 16 bits of metadata
+and a valid bit. The destination holds a 32-bit locator block (bits 127:96)
+followed by a container of 16-bit micro-SIDs. A pipe does the following
+for each valid header:
+
+1. It compares bits 127:96 with the four local blocks. A block matches
+   only when its valid bit is set.
+2. It takes the active micro-SID (bits 95:80) and compares it with every
+   range. A range matches when its valid bit is set and
+   ``lo <= usid <= hi``. The lowest-numbered matching range wins.
+3. If both a block and a range matched, the range's kind says which table
+   to read. A local range reads the 1,024-entry action table at
+   ``(base + usid - lo) mod 1024``. A wide range treats the micro-SID and
+   the 16 bits after it (bits 79:64, the argument) as one 32-bit function
+   and reads the 512-entry wide table at ``(base + argument) mod 512``.
+4. The entry read is corrected by its SEC-DED code and decoded into one of
+   three actions, described below. Anything else is a miss.
+5. For a cross-connect, the pipe sends the entry's member base and count
+   to its lane of the ECMP partition, which has meanwhile taken a CRC-32 of
+   the flow key. The lane scales the hash into the member range and reads
+   its own copy of the member table.
+6. The pipe assembles the result and drives it through its ECMP lane to the
+   east pins.
+
+Actions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Action (code)
+     - Result kind
+     - Destination out
+     - Argument out
+   * - shift-and-forward (0)
+     - 1 (shift)
+     - container shifted up by 16 bits after a local entry, 32 bits after a
+       wide entry, zeros shifted in
+     - next table ID (param 15:0)
+   * - decapsulate (1)
+     - 2 (decap)
+     - unchanged
+     - table ID (param 15:0)
+   * - adjacency cross-connect (2)
+     - 3 (xconnect)
+     - shifted as for shift-and-forward
+     - the 26-bit member word (egress port and next hop)
+   * - reserved (3), invalid entry, no block, no range
+     - 0 (miss)
+     - unchanged
+     - 0
+   * - uncorrectable action or member word
+     - 4 (error)
+     - unchanged
+     - 0
+
+A shift keeps the block and moves the rest of the container up. For
+example, with block ``2001:0db8`` and a local entry,
+``2001:0db8:0100:0200:0300::`` becomes ``2001:0db8:0200:0300::``. A wide
+function takes two micro-SIDs, so after a wide entry the container moves by
+32 bits: ``2001:0db8:f001:0007:0123::`` becomes ``2001:0db8:0123::``, and
+the next lookup sees 0123, not the argument 0007.
+
+Entry formats
+~~~~~~~~~~~~~
+
+All fields are given from the most significant bit down.
+
+.. list-table:: Action word (27 data bits, local and wide tables alike)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 26
+     - valid; an invalid entry gives a miss
+   * - 25:24
+     - action code (0 shift, 1 decap, 2 cross-connect, 3 reserved)
+   * - 23:21
+     - reserved, written as zero and ignored
+   * - 20:0
+     - param: the table ID in 15:0 for shift and decap; for a cross-connect,
+       the member count in 20:10 and the member base in 9:0
+
+.. list-table:: Member word (26 data bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 25:16
+     - egress port
+   * - 15:0
+     - next hop
+
+.. list-table:: Range entry (44 bits, held in flip-flops)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 43
+     - valid
+   * - 42
+     - kind (0 local, 1 wide)
+   * - 41:32
+     - base (bit 41 is ignored for a wide range)
+   * - 31:16
+     - hi
+   * - 15:0
+     - lo
+
+.. list-table:: Local block entry (33 bits, held in flip-flops)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 32
+     - valid
+   * - 31:0
+     - prefix, compared with destination bits 127:96
+
+Overlapping ranges are legal; the lowest-numbered match wins. A range with
+``lo > hi`` never matches.
+
+Member choice
+~~~~~~~~~~~~~
+
+The ECMP lane takes a CRC-32 of the 188-bit key with the IEEE 802.3
+polynomial 0x04C11DB7, initial value 0xFFFFFFFF, bit 187 first, no bit
+reflection and no final inversion. It forms
+``hash * count + base * 2**32`` as one 43-bit sum and takes bits 41:32 as
+the member index. That is ``(base + floor(hash * count / 2**32)) mod 1024``,
+so a flow always gets the same member and the flows spread evenly over
+``count`` members. Count 0 behaves as count 1 and returns the base member. A
+base plus offset past 1,023 wraps to the start of the table. Counts above
+1,024 are legal and wrap the same way. Index bits 9:8 select one of the
+lane's four macros and bits 7:0 the word.
+
+SEC-DED code and error status
+-----------------------------
+
+Both words use an extended Hamming code. Codeword bit 0 is the overall
+parity, bits at the power-of-two positions 1, 2, 4, 8, 16 (and 32 for the
+action word) are the Hamming check bits, and the data bits fill the other
+positions in ascending order, data bit 0 at position 3. Each Hamming check
+bit makes the XOR of all positions whose index has that bit set equal to
+zero, and bit 0 makes the XOR of the whole codeword zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Data bits
+     - Hamming positions
+     - Codeword
+   * - action
+     - 27
+     - 1 to 33
+     - 34 bits, ``fakeram7_256x34``
+   * - member
+     - 26
+     - 1 to 31
+     - 32 bits, ``fakeram7_256x32``
+
+The decoder computes the syndrome (the XOR of the indices of all set bits
+in positions 1 and up) and the overall parity. The status follows the
+per-word Hamming scheme of ETROC2 Testing and Performance, section "SEU
+test for readout chain":
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Parity
+     - Status
+     - Meaning
+   * - 0
+     - even
+     - 00
+     - clean
+   * - any, pointing inside the word (0 means bit 0)
+     - odd
+     - 01
+     - one bit flipped; corrected
+   * - not 0
+     - even
+     - 10
+     - two bits flipped; not correctable
+   * - pointing past the last position
+     - odd
+     - 10
+     - more than one bit flipped; not correctable
+
+A result's ``err`` is the worst status of the words it read (10 over 01
+over 00). A miss that read no word has status 00. A corrected word is not
+written back. Each corrected and uncorrectable word of a valid lookup
+counts once in the core domain, by table (local, wide, member), and an
+uncorrectable one sets the sticky interrupt flag.
+
+The check bits are computed once, in the top's encoder, and the same
+codeword goes to every copy. An update with the raw flag set writes the
+given codeword unencoded, which is how tests plant errors.
+
+Pipeline
+--------
+
+A header is at the pins in cycle 0. Its stage ``Sn`` register is loaded at
+the clock edge that ends cycle ``n-1``, so the header is "in Sn" during
+cycle ``n``, and its result is at the result pins during cycle 16. The
+stations S1 to S16 are the only registers on the lookup path, and every
+action takes all sixteen; a miss rides the same stages with nothing to do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Where
+     - Register and the logic that feeds it
+   * - S1
+     - pipe, west edge
+     - port registers: valid, destination, key, metadata
+   * - S2
+     - pipe, east edge
+     - key into the hop register towards the ECMP; destination and metadata
+       into the delay line
+   * - S3
+     - pipe; ECMP
+     - delay line; the ECMP lane captures the key (no logic)
+   * - S4
+     - pipe; ECMP
+     - block match and range compare, one lo/hi pair per range; the slot
+       check; CRC-32 of the key
+   * - S5
+     - pipe, beside the macros
+     - lowest matching range selected, table index formed: macro address
+       and control register
+   * - S6
+     - pipe
+     - macro read (the macro's own input register)
+   * - S7
+     - pipe, beside the macros
+     - raw 34-bit codeword, registered in the wrapper
+   * - S8
+     - pipe
+     - SEC-DED correction and two-bit status
+   * - S9
+     - pipe, east edge
+     - action decode; member base, count and range valid into the hop
+       register
+   * - S10
+     - ECMP
+     - range captured (no logic), beside the hash held since S4
+   * - S11
+     - ECMP, beside the macros
+     - ``hash * count + base * 2**32``, bits 41:32: macro select and address
+   * - S12
+     - ECMP
+     - member macro read
+   * - S13
+     - ECMP, beside the macros
+     - raw 32-bit codeword, registered in the wrapper
+   * - S14
+     - ECMP, west edge
+     - SEC-DED correction; member, status and valid into the return hop
+       register
+   * - S15
+     - pipe, east edge
+     - member captured (no logic)
+   * - S16
+     - pipe, east edge
+     - result assembled and registered, then driven through the ECMP lane's
+       feedthrough to the east pins
+
+The block match and range compare sit in front of S4 and the selection in
+front of S5, not one stage earlier as first planned, because the update
+command cannot reach the pipe's range registers before cycle 3 (see
+Updates). The hash is held in S5 to S10 so that the hash and range of one
+header meet in S10, and S11 forms the product and sum from registers alone.
+
+The destination and metadata ride a delay line from S1 to S15 whose stages
+are clock-gated by the valid bit of the stage before. The S16 result
+register loads only for a valid header; while ``res_valid`` is low, the
+other result outputs hold the last valid result. The ECMP lane's registers
+are not gated.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The hop each way between a pipe and its ECMP lane takes one cycle with no
+logic (S2 to S3, S9 to S10, S14 to S15). The result leaves S16 at the pipe's
+east edge and crosses the ECMP lane and the east column with no register,
+since no stage is spare. The 16 cycles are therefore fixed: S1 port
+registers, one idle hop stage, two compare and select stages, three for
+the macro, one to correct, one to decode, one hop, four in the ECMP, one
+hop and one to assemble.
+
+Updates
+-------
+
+Software pushes an update (table, index, data and a raw flag) over AHB. The
+push enters an eight-entry asynchronous queue from the AHB domain to the
+core domain. The sequencer pops one entry, encodes it (unless raw), and
+pulses ``bubble_req`` for one cycle. The parser answers with ``bubble_gnt``
+high in the cycle in which it presents an idle slot on all four header
+ports. Each request earns exactly one grant, and at most one request is
+outstanding. A grant with no request outstanding is ignored and its slot
+passes as it came; a valid header in it is looked up normally.
+
+The command then rides the update bus, and each partition delays it to the
+stage of its table, so that every copy is written in the one cycle in which
+the slot passes that stage. Taking cycle 0 as the cycle in which
+``bubble_gnt`` is at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where the command is
+     - Where the slot is
+   * - 0
+     - ``bubble_gnt`` at the pin
+     - header pins
+   * - 1
+     - grant register in the top (north-west corner)
+     - S1
+   * - 2
+     - update bus register in the top
+     - S2
+   * - 3
+     - each partition's update port register; ranges and blocks are
+       written at the end of this cycle; a valid header in the slot is
+       dropped and counted
+     - S3
+   * - 4
+     - pipe shift stage 1, which loads the S5 macro register
+     - S4
+   * - 5
+     - S5 register holds the action or wide write; the macro writes at the
+       end of this cycle
+     - S5
+   * - 10
+     - ECMP shift stage 7, which loads the S11 macro register
+     - S10
+   * - 11
+     - S11 register holds the member write in all four lanes
+     - S11
+
+The range and block registers are read in cycle 3 by the header in S3 and
+in cycle 4 by the header in S4. A write at the end of cycle 3 is therefore
+seen by every header behind the slot and by none ahead of it, in both
+stages. A macro word is read by one stage only, so a lookup never sees a
+mix of old and new fields.
+
+Because at most one request is outstanding and requests are at least 16
+cycles apart, two commands never share a shift line stage. The sequencer
+takes one entry per 16 cycles at most, so updates cost at most one header
+slot in 16, and the lookup rate with updates at full rate is
+``4 * 15/16 = 3.75`` per cycle.
+
+Power-up contents
+~~~~~~~~~~~~~~~~~
+
+Nothing clears the macros. An unwritten word holds random bits, which can
+decode as a valid entry or raise a false uncorrectable interrupt. Software
+must write every action, wide and member entry after power-up before it
+enables any range, and the simulation models of the macros start with
+random contents.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Domain
+   * - ``clk_core``
+     - 0.889 ns
+     - 10 ns
+     - pipes, ECMP, sequencer, queue read side, counters
+   * - ``clk_ahb``
+     - 2.0 ns
+     - 10 ns
+     - AHB slave, queue write side, interrupt
+
+The two clocks are asynchronous. The crossings are the update queue (Gray
+pointers through ``usid_sync``), core-domain accesses from AHB (a
+four-phase request and acknowledge handshake carrying the register select
+or the interrupt clear), the interrupt (the sticky core flag through
+``usid_sync`` to the ``irq`` flop) and the resets.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_ahb_n`` are asynchronous inputs and must be held
+low for at least 16 cycles of the slower running clock. Every flip-flop
+resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
+A reset that asserted asynchronously would reach the synchronous flops of
+five partitions at different edges (one pipe could write a table copy that
+another had dropped), so both assertion and release are synchronized:
+``usid_reset_sync`` is a chain of plain flops whose first stage samples the
+raw reset, and its output is registered once more in each partition. Its
+flops stay out of the scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What it does
+   * - core reset alone
+     - The AHB slave refuses pushes and core-domain accesses (ERROR) from
+       at most three ``clk_ahb`` cycles after ``rst_core_n`` falls. The core
+       logic enters reset 12 ``clk_core`` edges after ``rst_core_n`` falls
+       (two synchronizer stages and a ten-stage delay), so that the slave is
+       already refusing when it does. The release takes the same path, and
+       the slave goes on refusing until it has seen, through a synchronizer,
+       that the core logic is out of reset. The pipelines, the sequencer and its
+       outstanding request are cleared, and the ranges and blocks lose
+       their valid bits, so every lookup misses. Results of headers in
+       flight are lost. Counters and the sticky interrupt flag clear. The
+       update queue empties (below). Table contents survive.
+   * - AHB reset alone
+     - The AHB slave, its handshake and the ``irq`` flop reset, and
+       ``ahb_hreadyout`` is held low so that no transfer completes.
+       Lookups go on. The update queue empties (below). If the sticky flag
+       in the core is still set, ``irq`` rises again once the reset ends.
+   * - either reset, update queue
+     - The AND of both resets is synchronized into each domain and clears
+       both pointers and both synchronizer chains. The sequencer pops
+       nothing while its half is held. The core half is released first and
+       the AHB half only once it has seen the core half released. An entry
+       that the sequencer had already popped is still written; entries in
+       the queue are discarded, including any push that completed in the
+       last three ``clk_ahb`` cycles before the refusal began.
+
+Scan
+~~~~
+
+Every flop except the reset synchronizers is scanned. Each level has its
+own chains, each within one clock domain and at most about 600 flops, and
+no chain ends on a synchronizer's first stage. The chains are stitched by
+location after global placement. ``scan_en`` also holds every macro's chip
+enable low and turns every clock gate on through its SE pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Top ports
+   * - ``usid_pipe`` (each)
+     - 10, ``clk_core``
+     - ``scan_in[10k+9:10k]`` for pipe k
+   * - ``usid_ecmp``
+     - 6, ``clk_core``
+     - ``scan_in[45:40]``
+   * - ``usid_top``
+     - 2 on ``clk_core`` (46, 47) and 2 on ``clk_ahb`` (48, 49)
+     - ``scan_in[49:46]``
+
+In shift mode both clocks run at 100 MHz and ``scan_en`` is 1 by case
+analysis.
+
+Floorplan
+---------
+
+The data flow is west to east through each pipe, with a short hop east into
+the ECMP and back. The pipes are stacked as four strips along the west
+edge, and the ECMP partition is one column along the east side with one
+lane level with each pipe. Every pipe touches the west edge and the ECMP.
+No pipe touches the east edge, so each pipe's S16 register drives through a
+buffered feedthrough in its ECMP lane to the east pins. The north strip
+holds the top's logic.
+
+The outlines, the macro placement, the pin order on every edge and the
+derivation of the die size from the first synthesis are in the floorplan
+section of the flow (flow/floorplan), and their figures in the run table.
+
+Port budgets
+------------
+
+All budgets count from the mean clock arrival at the registers, and on
+every path that crosses a partition edge, the two budgets and the top wire
+fit in the period less the setup uncertainty, 889 - 27 = 862 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Launching side
+     - Top wire
+     - Capturing side
+     - Sum
+   * - header pin to pipe S1
+     - parser 580 (outside)
+     - 60
+     - pipe 222
+     - 862
+   * - pipe S2, S9 to ECMP S3, S10 (hop out)
+     - pipe 300
+     - 60
+     - ECMP 502
+     - 862
+   * - ECMP S14 to pipe S15 (hop back)
+     - ECMP 300
+     - 60
+     - pipe 502
+     - 862
+   * - pipe S16 to result pin
+     - pipe 160, channel 10, ECMP feedthrough 120
+     - east column 60
+     - outside 440
+     - 790
+   * - update bus, top register to partition port register
+     - top 300
+     - 200
+     - partition 362
+     - 862
+   * - reset, top register to partition port register
+     - top 300
+     - 200
+     - partition 362
+     - 862
+   * - partition event register to top counter
+     - partition 300
+     - 200
+     - top 362
+     - 862
+
+The result path keeps 72 ps of its 862 for on-chip variation and clock
+skew between the pipe's S16 and the mean arrival. Each partition's
+constraints carry its own side of these budgets as input and output delays
+(an input delay is the period less the partition's share), and the minimum
+delays on the no-logic hops are set so that hold at the fast corner is met
+inside each partition with the skew that the top's tree allows.
+
+Verification
+------------
+
+The reference model (model/) computes every result and every counter from
+the headers, the updates and the resets, following this page. The
+self-checking testbench (tb/) drives the block's ports and compares each
+result, the counters, ``irq`` and the AHB responses with the model. The run
+named workload holds all four pipes at one header per cycle and reports
+the lookup rate and the latency.

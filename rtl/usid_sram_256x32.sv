@@ -1,0 +1,27 @@
+// Member table macro: chip enable held low in scan shift, read data registered
+module usid_sram_256x32 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic [31:0] macro_out;
+
+  fakeram7_256x32 u_macro (
+    .clk(clk),
+    .ce_in(ce & ~scan_en),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(macro_out)
+  );
+
+  always_ff @(posedge clk) begin
+    rdata <= macro_out;
+  end
+
+endmodule
