@@ -383,9 +383,10 @@ cycle add up), wrap at 65,536, and clear on a core reset.
    * - 5 to 7
      - none
      - 
-     - the push is answered ERROR and not queued
+     - the push is answered ERROR and not queued (see Responses)
 
-The raw flag matters only for codes 0 to 2. Every copy of an entry (four
+Index bits above the ones listed are ignored, so a range push with index 70
+writes range 6. The raw flag matters only for codes 0 to 2. Every copy of an entry (four
 pipes, four ECMP lanes) is written in the same slot.
 
 After power-up, software must write every local, wide and member entry
@@ -400,8 +401,10 @@ random contents.
    * - read or write of an AHB-domain register
      - OKAY with no wait state
    * - ``UPD_PUSH`` with space in the queue
-     - OKAY with no wait state; the entry is queued with the data
+     - OKAY after one wait state; the entry is queued with the data
        registers' contents
+   * - ``UPD_PUSH`` with table code 5 to 7
+     - ERROR after one wait state; nothing is queued
    * - ``UPD_PUSH`` to a full queue
      - ERROR; nothing is queued
    * - ``UPD_PUSH`` or core-domain access while the core is in reset
@@ -424,7 +427,9 @@ random contents.
      - the flag stays set
 
 An ERROR response takes two cycles, as AHB-Lite requires: ``hreadyout`` low
-with ``hresp`` high, then both high. "The core is in reset" is the
+with ``hresp`` high, then both high. A push takes one wait state because its
+table code arrives with the write data and is checked in that cycle, so that
+no input reaches ``hreadyout`` or ``hresp`` through logic. "The core is in reset" is the
 ``STATUS`` bit 2 view: it rises within three ``clk_ahb`` cycles of
 ``rst_core_n`` falling, ahead of the core logic, and falls only after the
 core logic has left reset.

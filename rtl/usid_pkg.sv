@@ -1,7 +1,7 @@
 package usid_pkg;
 
   // Sizing
-  localparam int NUM_RANGES = 32;
+  localparam int NUM_RANGES = 48;
   localparam int RANGE_INDEX_BITS = 6;
 
   // Scan chains by level
