@@ -1,0 +1,39 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps, M6 pins for the top
+
+source flow/common.tcl
+read_stage floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach {layer straps} [list M5 $pdn_m5 M6 $pdn_m6] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $straps width] -spacing [dict get $straps spacing] \
+    -pitch [dict get $straps pitch] -offset [dict get $straps offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The macros' supply bars are on M4 and cross the M5 straps. Turned on their
+# side they run along them, so those are joined to M6 through stacked vias.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
+  -halo [list $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+define_pdn_grid -name turned_macros -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} \
+  -halo [list $macro_halo $macro_halo]
+add_pdn_connect -grid turned_macros -layers {M4 M5}
+add_pdn_connect -grid turned_macros -layers {M4 M6}
+
+pdngen
+
+file mkdir $build/pdn
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/pdn/$net.rpt
+}
+
+write_stage pdn

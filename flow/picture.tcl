@@ -1,0 +1,12 @@
+# Picture of a placed partition, drawn by OpenROAD from the DEF
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $::env(MACROS) {
+  read_lef $platform/lef/$master.lef
+}
+read_def $::env(DEF)
+save_image -resolution 0.05 $::env(PNG)

@@ -1,0 +1,173 @@
+# usid_top: modes, files, partitions, scan, crossings and supply, as the flow builds them
+
+[[mode]]
+name = "func"
+sdc = ["constraints/usid_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/usid_top.sdc"]
+
+[files]
+synth = "build/usid_top/synth.v"
+def = "build/usid_top/6_final.def"
+gds = "build/usid_top/6_final.gds"
+
+# Hardened partitions, one abstract for the four pipes
+[[macro]]
+name = "usid_pipe"
+lef = "build/usid_top/views/usid_pipe.lef"
+lib = { slow = "build/usid_pipe/place/abstract_slow.lib", typical = "build/usid_pipe/place/abstract_typical.lib", fast = "build/usid_pipe/place/abstract_fast.lib" }
+
+[[macro]]
+name = "usid_ecmp"
+lef = "build/usid_top/views/usid_ecmp.lef"
+lib = { slow = "build/usid_ecmp/place/abstract_slow.lib", typical = "build/usid_ecmp/place/abstract_typical.lib", fast = "build/usid_ecmp/place/abstract_fast.lib" }
+
+# The memories inside the partitions
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Port budgets that the specification leaves to the implementation: scan, the inputs that carry
+# no delay, and shift mode, which keeps the function mode's numbers
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "hdr*"
+modes = ["shift"]
+input_ns = [0.0, 0.58]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "bubble_*"
+modes = ["shift"]
+input_ns = [0.0, 0.58]
+output_ns = [0.0, 0.58]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res*"
+modes = ["shift"]
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched by location after global placement and the partitions' inside their layouts, so the RTL ties scan_out low"
+
+# The interface specification has the slave ignore these: word addresses, IDLE against BUSY,
+# and the size, burst and protection of every access
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot"]
+reason = "AHB inputs that the slave ignores by the interface specification"
+
+# Crossings of the specification, section Clocks, resets and modes
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ahb_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, asserted and released through usid_reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_update_queue.write_gray*", "u_update_queue.read_gray*"]
+reason = "Gray-coded update queue pointers through usid_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_update_queue.storage*"]
+reason = "queue entries, read in the core domain only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.core_req*", "u_core_access.ack*"]
+reason = "four-phase handshake for core-domain register accesses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.core_select*", "u_core_access.value*"]
+reason = "register select and read value, held while the handshake's request or acknowledge is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.uncorr_flag*"]
+reason = "sticky uncorrectable flag into the irq flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_resets.core_rst_n*", "u_resets.u_queue_core_sync.chain*"]
+reason = "core-domain resets, whose release the AHB side waits for"
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Feed points on the M9 straps under the bumps, 50 um apart on each rail and staggered between rails
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 23.6, 25], ["M9", 32.24, 25], ["M9", 23.6, 75], ["M9", 32.24, 75], ["M9", 23.6, 125],
+  ["M9", 32.24, 125], ["M9", 23.6, 175], ["M9", 32.24, 175], ["M9", 23.6, 225], ["M9", 32.24, 225],
+  ["M9", 75.44, 25], ["M9", 75.44, 75], ["M9", 75.44, 125], ["M9", 75.44, 175], ["M9", 75.44, 225],
+  ["M9", 118.64, 25], ["M9", 127.28, 25], ["M9", 118.64, 75], ["M9", 127.28, 75], ["M9", 118.64, 125],
+  ["M9", 127.28, 125], ["M9", 118.64, 175], ["M9", 127.28, 175], ["M9", 118.64, 225], ["M9", 127.28, 225],
+  ["M9", 170.48, 25], ["M9", 179.12, 25], ["M9", 170.48, 75], ["M9", 179.12, 75], ["M9", 170.48, 125],
+  ["M9", 179.12, 125], ["M9", 170.48, 175], ["M9", 179.12, 175], ["M9", 170.48, 225], ["M9", 179.12, 225],
+  ["M9", 222.32, 25], ["M9", 230.96, 25], ["M9", 222.32, 75], ["M9", 230.96, 75], ["M9", 222.32, 125],
+  ["M9", 230.96, 125], ["M9", 222.32, 175], ["M9", 230.96, 175], ["M9", 222.32, 225], ["M9", 230.96, 225],
+]
+sources.VSS = [
+  ["M9", 45.2, 50], ["M9", 53.84, 50], ["M9", 45.2, 100], ["M9", 53.84, 100], ["M9", 45.2, 150],
+  ["M9", 53.84, 150], ["M9", 45.2, 200], ["M9", 53.84, 200], ["M9", 97.04, 50], ["M9", 105.68, 50],
+  ["M9", 97.04, 100], ["M9", 105.68, 100], ["M9", 97.04, 150], ["M9", 105.68, 150], ["M9", 97.04, 200],
+  ["M9", 105.68, 200], ["M9", 148.88, 50], ["M9", 157.52, 50], ["M9", 148.88, 100], ["M9", 157.52, 100],
+  ["M9", 148.88, 150], ["M9", 157.52, 150], ["M9", 148.88, 200], ["M9", 157.52, 200], ["M9", 192.08, 50],
+  ["M9", 200.72, 50], ["M9", 192.08, 100], ["M9", 200.72, 100], ["M9", 192.08, 150], ["M9", 200.72, 150],
+  ["M9", 192.08, 200], ["M9", 200.72, 200],
+]
