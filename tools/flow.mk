@@ -63,6 +63,8 @@ $(BUILD)/%/global/global.odb: $(BUILD)/%/global/inputs.sha256
 	@grep -h "^chain" $(@D)/scan_chains.txt
 	@cat $(@D)/slack.txt
 
+$(BUILD)/%/global/netlist.v: $(BUILD)/%/global/global.odb ;
+
 $(BUILD)/%/place/inputs.sha256: $(BUILD)/%/global/global.odb FORCE
 	$(call content_hash,$< flow/place.tcl $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))
 
@@ -126,3 +128,35 @@ $(BUILD)/%/eqcheck/pass: $(BUILD)/%/eqcheck/inputs.sha256
 
 .PHONY: $(PARTITIONS:%=eqcheck-%)
 $(foreach partition,$(PARTITIONS),$(eval eqcheck-$(partition): $(BUILD)/usid_$(partition)/eqcheck/pass))
+
+# Equivalence of the netlist after global placement with the RTL, make
+# eqcheck-global-pipe and eqcheck-global-ecmp. The chains make scan_out differ
+# from the RTL's constant, so both sides lose that output: the reference by
+# --remove-port, the netlist copy by turning the port into a wire.
+# scan_en is held at 0 in the job.
+$(BUILD)/%/eqcheck_global/inputs.sha256: $(BUILD)/%/global/netlist.v FORCE
+	$(call content_hash,$< $(BUILD)/$*/synth/netlist.v $(RTL_$*) tools/eqcheck_layout.yaml,$(VT_$*) $(EQUIV_VERSION) $(SYNTH_VERSION))
+
+$(BUILD)/%/eqcheck_global/pass: $(BUILD)/%/eqcheck_global/inputs.sha256
+	@rm -rf $@ $(@D)/in
+	@mkdir -p $(@D)/in
+	@echo "eqcheck $* global"
+	@gatesyn ref --top $* $(foreach lib,$(call level_libs,$*),--lib $(lib)) --remove-port scan_out \
+	    -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(RTL_$*) > $(@D)/ref.log 2>&1 \
+	    || { tail -20 $(@D)/ref.log; exit 1; }
+	@sed -e '/^    scan_out,$$/d' -e 's/^ output \(\[[0-9]*:0\] \)\{0,1\}scan_out;$$/ wire \1scan_out;/' \
+	    $(BUILD)/$*/global/netlist.v > $(@D)/in/netlist.v
+	@if grep -q '^ *scan_out[,)]\|^ *output.*\<scan_out\>' $(@D)/in/netlist.v \
+	    || ! grep -q '^ wire .*\<scan_out;' $(@D)/in/netlist.v; then \
+	  echo "scan_out was not taken off the netlist"; exit 1; fi
+	@cp -r $(BUILD)/$*/synth/stages $(@D)/in/stages
+	@sed -e 's|@TOP@|$*|g' \
+	    -e "s|@LIBS@|$(call quoted_list,$(call level_libs,$*))|" \
+	    tools/eqcheck_layout.yaml > $(@D)/job.yaml
+	@cd $$(realpath $(@D)) && eqcheck --config job.yaml > log.txt 2>&1 \
+	    || { tail -5 log.txt; exit 1; }
+	@grep -h "Verdict" $(@D)/log.txt
+	@touch $@
+
+.PHONY: $(PARTITIONS:%=eqcheck-global-%)
+$(foreach partition,$(PARTITIONS),$(eval eqcheck-global-$(partition): $(BUILD)/usid_$(partition)/eqcheck_global/pass))
