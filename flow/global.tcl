@@ -22,4 +22,5 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_wns > $build/global/slack.txt
 report_tns >> $build/global/slack.txt
 
+write_verilog $build/global/netlist.v
 write_stage global
