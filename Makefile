@@ -66,3 +66,68 @@ $(BUILD)/%/place/place.png: $(BUILD)/%/place/place.def flow/picture.tcl
 
 .PHONY: partitions
 partitions: place-pipe place-ecmp views-pipe views-ecmp
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan targets of the placed levels, and the check's self-test.
+# Each damage is written to a copy under build/ and must fail its own item.
+
+TARGET_LEVELS := usid_pipe usid_ecmp usid_top
+TARGET_DIR := $(BUILD)/check_targets
+TARGET_OPENROAD := openroad -exit -no_splash -no_init
+TARGET_DAMAGES := \
+    pipe_die:usid_pipe:utilization_floorplan \
+    pipe_halo:usid_pipe:keepout \
+    pipe_pin_edge:usid_pipe:pin_sides \
+    pipe_pin_layer:usid_pipe:pin_layer \
+    pipe_routing:usid_pipe:routing_layer \
+    pipe_macro_orient:usid_pipe:macro_orientation \
+    pipe_macro_face:usid_pipe:macro_pin_edges \
+    pipe_chain_merge:usid_pipe:scan_length \
+    pipe_chain_drop:usid_pipe:scan_coverage \
+    pipe_slvt:usid_pipe:slvt \
+    ecmp_chain_merge:usid_ecmp:scan_chains \
+    ecmp_macro_orient:usid_ecmp:macro_orientation \
+    top_aspect:usid_top:aspect \
+    top_channel:usid_top:channel \
+    top_pipe_orient:usid_top:partitions \
+    top_scan_domain:usid_top:scan_domains \
+    top_reset_in_chain:usid_top:scan_reset_sync \
+    top_sync_end:usid_top:scan_sync_ends
+
+.PHONY: check-targets check-targets-selftest
+
+check-targets: place-pipe place-ecmp place-top
+	@mkdir -p $(TARGET_DIR)
+	@status=0; \
+	for level in $(TARGET_LEVELS); do \
+	  log=$(TARGET_DIR)/$$level.log; \
+	  LEVEL=$$level $(TARGET_OPENROAD) flow/check_targets.tcl > $$log 2>&1; rc=$$?; \
+	  grep -E "^(TARGET|RESULT) |^  $$level " $$log; \
+	  if [ $$rc -ne 0 ] || ! grep -q "^RESULT $$level PASS" $$log; then \
+	    echo "check-targets: $$level did not pass (exit $$rc, log $$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+check-targets-selftest: place-pipe place-ecmp place-top
+	@rm -rf $(TARGET_DIR)/selftest
+	@mkdir -p $(TARGET_DIR)/selftest
+	@status=0; dir=$(TARGET_DIR)/selftest; \
+	for entry in $(TARGET_DAMAGES); do \
+	  damage=$${entry%%:*}; rest=$${entry#*:}; level=$${rest%%:*}; item=$${rest#*:}; \
+	  if ! LEVEL=$$level DAMAGE=$$damage OUT_DIR=$$dir $(TARGET_OPENROAD) tests/cases/damage_targets.tcl \
+	      > $$dir/$$damage.damage.log 2>&1 || [ ! -s $$dir/$$damage.def ]; then \
+	    echo "selftest $$damage: no damaged copy written ($$dir/$$damage.damage.log)"; status=1; continue; \
+	  fi; \
+	  routing=; \
+	  if [ -f $$dir/$$damage.place.tcl ]; then routing="flow/global.tcl $$dir/$$damage.place.tcl"; fi; \
+	  LEVEL=$$level TARGET_DEF=$$dir/$$damage.def TARGET_ROUTING_SCRIPTS="$$routing" \
+	      $(TARGET_OPENROAD) flow/check_targets.tcl > $$dir/$$damage.log 2>&1; rc=$$?; \
+	  if [ $$rc -ne 0 ] && grep -q "^TARGET $$level $$item .* FAIL$$" $$dir/$$damage.log \
+	      && grep -q "^RESULT $$level FAIL" $$dir/$$damage.log; then \
+	    echo "selftest $$damage: caught by $$item"; \
+	  else \
+	    echo "selftest $$damage: NOT caught by $$item (exit $$rc, log $$dir/$$damage.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

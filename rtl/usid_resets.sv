@@ -1,7 +1,7 @@
 // Reset generation for both clock domains and the update queue. Every reset
 // here is asserted and released on its own clock, and the AHB side keeps its
 // view of the core reset high from shortly after rst_core_n falls until the
-// core logic has left reset. None of these flops is scanned.
+// core logic has left reset. The usid_reset_sync chains stay out of scan.
 module usid_resets (
   input  logic clk_core,
   input  logic clk_ahb,

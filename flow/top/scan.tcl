@@ -1,8 +1,9 @@
 # Scan for the top's own flops: the swap after the floorplan and the chains after global placement.
 # The partitions bring their chains stitched inside their abstracts.
 
-# The reset generation stays out of the chains, synchronizers and all
-set scan_excluded {u_resets.*}
+# The reset synchronizers stay out of the chains. The other reset flops,
+# such as the released flags and the reset register, are scanned.
+set scan_excluded {u_resets.u_core_sync.* u_resets.u_core_seen_sync.* u_resets.u_queue_core_sync.* u_resets.u_queue_ahb_sync.* u_resets.u_ahb_sync.*}
 
 # Chains per clock, as the specification numbers them
 set scan_chains {clk_core {46 47} clk_ahb {48 49}}
@@ -167,7 +168,7 @@ proc stitch_scan_chains {} {
 
         set length [expr {([llength $order] + [llength $ports] - 1) / [llength $ports]}]
         foreach port $ports {
-            set end [expr {$length - 1}]
+            set end [expr {min($length, [llength $order]) - 1}]
             if {[dict exists $second [[lindex $order $end] getName]]} {
                 incr end
             }
