@@ -63,7 +63,8 @@
       "+test=errors",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=ranges"
     ]
   },
   "spec": "doc/plan.rst",

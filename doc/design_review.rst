@@ -47,14 +47,16 @@ stays open until that test or run exists and passes.
      - medium
      - S10 registers the range beside the held hash, and S11 forms
        ``hash * count + base * 2**32`` from registers.
-     - bench run ``ecmp``
+     - bench run ``actions`` (back-to-back cross-connects with different
+       keys in one pipe) and every cross-connect of ``workload``
    * - R5
      - A level ``bubble_req`` is seen high for three edges after its grant,
        so one update costs four header slots (3.0 lookups per cycle).
      - medium
      - ``bubble_req`` is a one-cycle pulse, one grant per request, at most
        one outstanding, and a grant with none outstanding is ignored.
-     - bench runs ``updates`` and ``protocol``
+     - bench runs ``updates`` (3.80 lookups per cycle with updates at the
+       full rate) and ``slots``
    * - R6
      - Counting the full launch clock latency, the result path through the
        ECMP feedthrough needs about 460 ps against 422 ps.
@@ -92,7 +94,7 @@ stays open until that test or run exists and passes.
      - high
      - The block match and range compare feed S4 and the selection feeds
        S5, and ranges and blocks are written at the end of cycle 3.
-     - bench run ``updates``
+     - bench run ``slots``
    * - C4
      - Unwritten macro words hold random bits, about a quarter of which
        decode as clean or corrected, some with the valid bit set.

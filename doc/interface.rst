@@ -406,7 +406,7 @@ random contents.
    * - ``UPD_PUSH`` with table code 5 to 7
      - ERROR after one wait state; nothing is queued
    * - ``UPD_PUSH`` to a full queue
-     - ERROR; nothing is queued
+     - ERROR with no wait state; nothing is queued
    * - ``UPD_PUSH`` or core-domain access while the core is in reset
      - ERROR; nothing is queued or changed
    * - core-domain access that the core reset interrupts
