@@ -74,6 +74,38 @@ $(BUILD)/%/place/place.odb: $(BUILD)/%/place/inputs.sha256
 
 $(BUILD)/%/place/place.def $(BUILD)/%/place/abstract.lef: $(BUILD)/%/place/place.odb ;
 
+# Clock tree with setup and hold repair at SS and FF
+$(BUILD)/%/cts/inputs.sha256: $(BUILD)/%/place/place.odb FORCE
+	$(call content_hash,$< flow/cts.tcl $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))
+
+$(BUILD)/%/cts/cts.odb: $(BUILD)/%/cts/inputs.sha256
+	$(call run_layout,cts)
+	@cat $(@D)/clock.txt $(@D)/slack.txt
+
+# Routing, fill and the abstract for the top
+$(BUILD)/%/route/inputs.sha256: $(BUILD)/%/cts/cts.odb FORCE
+	$(call content_hash,$< flow/route.tcl $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))
+
+$(BUILD)/%/route/route.odb: $(BUILD)/%/route/inputs.sha256
+	$(call run_layout,route)
+	@cat $(@D)/overflow.txt $(@D)/drc.txt $(@D)/clock.txt $(@D)/slack.txt
+
+$(BUILD)/%/route/route.def $(BUILD)/%/route/route.spef $(BUILD)/%/route/netlist.v: $(BUILD)/%/route/route.odb ;
+
+# Liberty views of the routed partition, one session a corner
+$(BUILD)/%/route/views.sha256: $(BUILD)/%/route/route.odb FORCE
+	$(call content_hash,$< flow/views.tcl $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))
+
+$(BUILD)/%/route/views.txt: $(BUILD)/%/route/views.sha256
+	@rm -f $@ $(@D)/$*_FF.lib $(@D)/$*_TT.lib $(@D)/$*_SS.lib
+	@echo "laypnr $* routed views"
+	@for corner in FF TT SS; do \
+	  STAGE=route CORNER=$$corner DESIGN=$* VT="$(VT_$*)" $(LAYPNR) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	      || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	  test -s $(@D)/$*_$$corner.lib || { echo "no $(@D)/$*_$$corner.lib"; exit 1; }; \
+	done
+	@ls $(@D)/$*.lef $(@D)/$*_FF.lib $(@D)/$*_TT.lib $(@D)/$*_SS.lib > $@
+
 # Timing views for the top, one session a corner
 $(BUILD)/%/place/views.sha256: $(BUILD)/%/place/place.odb FORCE
 	$(call content_hash,$< flow/views.tcl $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))

@@ -3,3 +3,19 @@
 # Repairs may swap a port's buffer for an inverter pair or drop it, and
 # sign-off wants a buffer at every port
 set_opt_config -keep_port_buffers 1
+
+# The tree builder spends skew on timing unless -max_skew bounds it. The
+# split clock gates drive their registers as leaves, with no buffer below.
+proc clock_tree_options {leaf_gates} {
+  if {[llength $leaf_gates]} {
+    set_cts_config -leaf_gates $leaf_gates
+  }
+  return {-max_skew 20}
+}
+
+# Repair on extracted wires after detailed routing, routing again what it
+# changes and taking back a round that loses
+proc repair_routed {setup_margin hold_margin drc_report} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -repair_args {-skip_pin_swap} -route_args [list -output_drc $drc_report]
+}
