@@ -56,7 +56,41 @@ early-$(1): $(BUILD)/usid_$(1)/place/place.def
 # Picture of the placement
 .PHONY: picture-$(1)
 picture-$(1): $(BUILD)/usid_$(1)/place/place.png
+
+# Clock tree, routing with the LEF and Liberty views for the top, GDS and
+# the picture of the routed layout
+.PHONY: cts-$(1) route-$(1) gds-$(1) signoff-$(1)
+cts-$(1): $(BUILD)/usid_$(1)/cts/cts.odb
+route-$(1): $(BUILD)/usid_$(1)/route/route.odb $(BUILD)/usid_$(1)/route/views.txt
+gds-$(1): $(BUILD)/usid_$(1)/gds/usid_$(1).gds $(BUILD)/usid_$(1)/route/route.png
+
+$(BUILD)/usid_$(1)/gds/usid_$(1).gds: $(BUILD)/usid_$(1)/route/route.def flow/gds.py
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@echo "gds usid_$(1)"
+	@klayout -zz -r flow/gds.py -rd layout_def=$$< -rd out=$$@ -rd design=usid_$(1) \
+	    -rd lyt=$(ASAP7_PLATFORM)/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
+	    -rd lefs="$(call asap7_lefs,usid_$(1))" -rd gds="$(call asap7_gds,usid_$(1))" \
+	    > $$(@D)/log.txt 2>&1 || { tail -5 $$(@D)/log.txt; exit 1; }
+	@grep -h "^GDS " $$(@D)/log.txt
+
+$(BUILD)/usid_$(1)/route/route.png: $(BUILD)/usid_$(1)/route/route.def flow/picture.tcl
+	@echo "picture usid_$(1) routed"
+	@QT_QPA_PLATFORM=offscreen DEF=$$< PNG=$$@ MACROS="$(call design_macros,usid_$(1))" \
+	    openroad -no_splash -exit flow/picture.tcl > $$(@D)/picture.log 2>&1 || { tail -5 $$(@D)/picture.log; exit 1; }
+
+# Sign-off of the routed partition, one whole run at a time
+signoff-$(1): $(BUILD)/usid_$(1)/gds/usid_$(1).gds $(BUILD)/usid_$(1)/route/views.txt
+	signoff run signoff/usid_$(1).toml
 endef
+
+# Kit views of a level's thresholds and macros, for the GDS
+ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
+vt_tag = $(patsubst %VT,%,$(1))
+asap7_lefs = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(VT_$(1)),$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+    $(foreach macro,$(call design_macros,$(1)),$(ASAP7_PLATFORM)/lef/$(macro).lef)
+asap7_gds = $(foreach vt,$(VT_$(1)),$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_targets,$(partition))))
 
 $(BUILD)/%/place/place.png: $(BUILD)/%/place/place.def flow/picture.tcl
@@ -131,3 +165,5 @@ check-targets-selftest: place-pipe place-ecmp place-top
 	  fi; \
 	done; \
 	exit $$status
+
+-include ci.mk

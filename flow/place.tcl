@@ -8,6 +8,60 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # The fan-out limit is the flow's own, so that scan_en and the other wide
 # nets get trees; sign-off holds the design to Liberty's limits only.
 set_max_fanout 24 [current_design]
+
+# A buffer for each output that has none. The scan chains are stitched
+# after the ports are buffered, and a chain that ends on a register whose
+# output also feeds logic leaves its scan_out on that net.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
+    continue
+  }
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer port_$name]
+  set port_net [odb::dbNet_create $block port_$name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+puts "output buffers added: $added"
+
+# Port buffers go next to their pins before repair. Global placement had
+# left some output buffers of the ECMP feedthrough 75 um from their pins,
+# where the column by the east edge was full.
+set die [$block getDieArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(([$box xMin] + [$box xMax]) / 2, [$die xMax] - [$master getWidth])}]
+  set y [expr {min(([$box yMin] + [$box yMax]) / 2, [$die yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "port buffers moved to their pins: $moved"
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap

@@ -7,24 +7,32 @@ set core_rows [expr {4 * $lane_rows}]
 set scan_chains 6
 
 # Four lanes stacked north to south, lane 0 at the top. In each lane the
-# macros stand in two back-to-back pairs turned on their side, so that every
-# pin edge faces a full-width channel of logic.
+# four macros stand upright in two back-to-back pairs, level with the middle
+# of the lane, so that every pin edge faces a column of logic. Keep them
+# upright: turned on their side, their M4 pins can only be reached by vias
+# whose pads short the next pin.
+#
+# The core's M5 straps stop at the macros' halo, and rows more than 4 um from
+# a strap drew their current through the M2 rails, for 0.7% of drop. Each
+# pair therefore starts just past a strap, at the second and the eighth, so
+# that every column holds a strap within 2 um of each of its ends.
 proc place_level_macros {width} {
-  global lane_rows
-  set macro_width 42.0
-  set macro_height 8.36
-  set x [expr {0.432 * round(($width - $macro_width) / 2 / 0.432)}]
+  global lane_rows pdn_m5 macro_halo
+  set macro_width 8.36
+  set macro_height 42.0
   set lane_height [expr {$lane_rows * 0.27}]
-  set gap [expr {($lane_height - 4 * $macro_height) / 4}]
-  set orient {R90 R270 R90 R270}
+  set pitch [dict get $pdn_m5 pitch]
+  set offset [dict get $pdn_m5 offset]
+  set orient {R0 MY R0 MY}
   foreach inst [macro_instances] {
     if {![regexp {u_lane(\d)\.u_member(\d)} [$inst getName] -> lane member]} {
       fail "macro [$inst getName] belongs to no lane"
     }
     set bottom [expr {(3 - $lane) * $lane_height}]
-    set pair [expr {$member / 2}]
-    set y [expr {0.27 * round(($bottom + $gap + $pair * (2 * $macro_height + 2 * $gap)) / 0.27)}]
-    set y [expr {$y + ($member % 2) * $macro_height}]
+    set y [on_track [expr {$bottom + ($lane_height - $macro_height) / 2}] 0.012]
+    set strap [lindex {1 7} [expr {$member / 2}]]
+    set x [on_track [expr {$offset + $strap * $pitch + 1.0 + $macro_halo}] 0.012]
+    set x [expr {$x + ($member % 2) * $macro_width}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $orient $member] -exact
   }
 }

@@ -5,24 +5,38 @@ set utilization 0.54
 set core_rows 200
 set scan_chains 10
 
+# M5 straps centred on the width, 2.4 um from either edge. From 0.3 um the
+# last strap stood 4.9 um short of the east edge, and the port buffers there
+# dropped 1.0% through the M2 rails.
+set m5_strap_offset 2.412
+
 # One row of six macros across the middle, in back-to-back pairs. The outer
 # pins face the index logic to the west and the correction to the east, and
-# the inner ones face channels wide enough for rows with taps.
+# the inner ones face channels wide enough for rows with taps. The pairs
+# start seven straps apart, each 1 um plus the halo past an M5 strap, so
+# that every row beside a macro has a strap within 2 um. The core's straps
+# stop at the halo, and rows by the macros' ends drew their current along
+# the M2 rails for 0.52% of drop. A mirrored macro abuts its partner.
 proc place_level_macros {width} {
-  global core_rows
+  global core_rows pdn_m5 macro_halo
   set macro_width 8.93
   set macro_height 42.0
-  set channel 16.2
-  set block_width [expr {6 * $macro_width + 2 * $channel}]
-  set x [expr {0.054 * round(($width - $block_width) / 2 / 0.054)}]
-  set y [expr {0.27 * round(($core_rows * 0.27 - $macro_height) / 2 / 0.27)}]
+  set pitch [dict get $pdn_m5 pitch]
+  set offset [dict get $pdn_m5 offset]
+  set step 7
+  set block_width [expr {2 * $step * $pitch + 2 * $macro_width}]
+  set first [expr {round((($width - $block_width) / 2 - $offset - 1.0 - $macro_halo) / $pitch)}]
+  set y [on_track [expr {($core_rows * 0.27 - $macro_height) / 2}] 0.012]
   set macros [lsort -command compare_names [macro_instances]]
   if {[llength $macros] != 6} {
     fail "expected six action macros, found [llength $macros]"
   }
-  foreach inst $macros orient {R0 MY R0 MY R0 MY} {
+  foreach inst $macros orient {R0 MY R0 MY R0 MY} pair {0 0 1 1 2 2} {
+    set x [on_track [expr {$offset + ($first + $pair * $step) * $pitch + 1.0 + $macro_halo}] 0.012]
+    if {$orient eq "MY"} {
+      set x [expr {$x + $macro_width}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    set x [expr {$x + $macro_width + ($orient eq "MY" ? $channel : 0)}]
   }
 }
 

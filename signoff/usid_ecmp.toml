@@ -3,7 +3,8 @@ design = "designs/usid_ecmp.json"
 
 [files]
 synth = "build/usid_ecmp/synth/netlist.v"
-def = "build/usid_ecmp/place/place.def"
+def = "build/usid_ecmp/route/route.def"
+gds = "build/usid_ecmp/gds/usid_ecmp.gds"
 
 [[mode]]
 name = "func"
@@ -15,6 +16,12 @@ sdc = ["constraints/usid_ecmp.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# Update bits that the member table does not use
+[[allow]]
+what = "unread_input"
+names = ["upd_data[32]", "upd_data[33]", "upd_data[34]", "upd_data[35]", "upd_data[36]", "upd_data[37]", "upd_data[38]", "upd_data[39]", "upd_data[40]", "upd_data[41]", "upd_data[42]", "upd_data[43]"]
+reason = "the update bus is shared with the pipes, whose range entries need 44 bits; the member table takes the low 32 (interface specification, Partition ports)"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,7 +3,8 @@ design = "designs/usid_pipe.json"
 
 [files]
 synth = "build/usid_pipe/synth/netlist.v"
-def = "build/usid_pipe/place/place.def"
+def = "build/usid_pipe/route/route.def"
+gds = "build/usid_pipe/gds/usid_pipe.gds"
 
 [[mode]]
 name = "func"

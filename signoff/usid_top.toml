@@ -1,4 +1,4 @@
-include = "signoff/usid_top.limits.toml"
+include = ["signoff/usid_top.limits.toml", "signoff/usid_top_flow.toml"]
 design = "design.json"
 
 # Memories, with the testbench's models that start from random contents

@@ -13,16 +13,18 @@ synth = "build/usid_top/synth.v"
 def = "build/usid_top/6_final.def"
 gds = "build/usid_top/6_final.gds"
 
-# Hardened partitions, one abstract for the four pipes
+# Hardened partitions, one abstract for the four pipes, with their routed views and GDS
 [[macro]]
 name = "usid_pipe"
 lef = "build/usid_top/views/usid_pipe.lef"
-lib = { slow = "build/usid_pipe/place/abstract_slow.lib", typical = "build/usid_pipe/place/abstract_typical.lib", fast = "build/usid_pipe/place/abstract_fast.lib" }
+lib = { slow = "build/usid_pipe/route/usid_pipe_SS.lib", typical = "build/usid_pipe/route/usid_pipe_TT.lib", fast = "build/usid_pipe/route/usid_pipe_FF.lib" }
+gds = "build/usid_pipe/gds/usid_pipe.gds"
 
 [[macro]]
 name = "usid_ecmp"
 lef = "build/usid_top/views/usid_ecmp.lef"
-lib = { slow = "build/usid_ecmp/place/abstract_slow.lib", typical = "build/usid_ecmp/place/abstract_typical.lib", fast = "build/usid_ecmp/place/abstract_fast.lib" }
+lib = { slow = "build/usid_ecmp/route/usid_ecmp_SS.lib", typical = "build/usid_ecmp/route/usid_ecmp_TT.lib", fast = "build/usid_ecmp/route/usid_ecmp_FF.lib" }
+gds = "build/usid_ecmp/gds/usid_ecmp.gds"
 
 # The memories inside the partitions
 [[macro]]

@@ -145,6 +145,68 @@ set halo_y 0.27
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
+# The central channel keeps rows only in the gaps between the pin groups on its two sides, where the
+# clock tree's buffers go. Elsewhere it is left to the hop wires, because the supply vias of each row
+# there block their M4 tracks at every rail.
+set channel_left [expr {$pipe_x + $pipe_width}]
+set channel_right $ecmp_x
+set pin_ys {}
+foreach inst [concat $pipes [list $ecmp]] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk_core"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {[$box xMax] == $channel_left || [$box xMin] == $channel_right} {
+            lappend pin_ys [$box yMin] [$box yMax]
+        }
+    }
+}
+set pin_ys [lsort -integer $pin_ys]
+set window_margin [ord::microns_to_dbu 1.0]
+set window_least [ord::microns_to_dbu 6.0]
+set channel_windows {}
+set last 0
+foreach y [concat $pin_ys [list [expr {$stack_top + $window_least}]]] {
+    if {$y - $last > $window_least + 2 * $window_margin} {
+        lappend channel_windows [list [expr {$last + $window_margin}] [expr {$y - $window_margin}]]
+    }
+    set last $y
+}
+set channel_cells {}
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {$x >= $channel_left && $x < $channel_right} {
+        dict lappend channel_cells $y $inst
+    }
+}
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $channel_left || [$box xMax] > $channel_right || [$box yMin] >= $stack_top} {
+        continue
+    }
+    set keep 0
+    foreach window $channel_windows {
+        lassign $window low high
+        if {[$box yMin] >= $low && [$box yMax] <= $high} {
+            set keep 1
+        }
+    }
+    if {$keep} {
+        continue
+    }
+    if {[dict exists $channel_cells [$box yMin]]} {
+        foreach inst [dict get $channel_cells [$box yMin]] {
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbRow_destroy $row
+    incr removed
+}
+puts "floorplan: central channel rows kept in [llength $channel_windows] windows\
+    [lmap window $channel_windows {lmap y $window {um $y}}], $removed rows removed"
+
 foreach inst [concat $pipes [list $ecmp]] {
     set box [$inst getBBox]
     set left [expr {max(0, [um [$box xMin]] - $halo_x)}]
@@ -221,17 +283,34 @@ proc names_like {names patterns} {
     return $found
 }
 
+# Each M7 strap pair drops a via stack onto the top row's rail, whose M5 landing breaks the spacing
+# to a pin beside it, so a north pin moves on by whole pitches until it is 0.15 um clear of the pair
+proc clear_of_straps {x step} {
+    global m7_straps
+    set margin [expr {0.15 + 0.012}]
+    dict with m7_straps {
+        set start [expr {$offset - $width / 2 - $margin}]
+        set span [expr {2 * $width + $spacing + 2 * $margin}]
+    }
+    while {fmod($x - $start, [dict get $m7_straps pitch]) < $span} {
+        set x [expr {$x + $step}]
+    }
+    return $x
+}
+
 set ahb_pins [names_like $north_names {rst_ahb_n ahb_h[a-v]* clk_ahb ahb_hw* irq}]
 set scan_pins [names_like $north_names {rst_core_n scan_en scan_in* scan_out*}]
 set pitch 0.192
 set y [expr {[um $die_height] - $pin_length / 2}]
 set x [on_track 24.0]
 foreach name $ahb_pins {
+    set x [clear_of_straps $x $pitch]
     place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list 0.024 $pin_length] -force_to_die_boundary
     set x [expr {$x + $pitch}]
 }
 set x [on_track 100.0]
 foreach name $scan_pins {
+    set x [clear_of_straps $x $pitch]
     place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list 0.024 $pin_length] -force_to_die_boundary
     set x [expr {$x + $pitch}]
 }

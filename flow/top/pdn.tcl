@@ -15,7 +15,6 @@ set ecmp [[$block findInst u_ecmp] getBBox]
 set die [$block getDieArea]
 set columns [list [list 0 [$pipe xMin]] [list [$pipe xMax] [$ecmp xMin]] [list [$ecmp xMax] [$die xMax]]]
 
-set strap_width 0.544
 set column_width 0.288
 set column_spacing 0.32
 
@@ -23,7 +22,9 @@ set column_spacing 0.32
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing 0.576 -pitch 10.8 -offset 5.4
+dict with m7_straps {
+    add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 foreach column $columns {
     lassign $column left right
     set middle [ord::dbu_to_microns [expr {($left + $right) / 2}]]

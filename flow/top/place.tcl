@@ -51,6 +51,27 @@ foreach name {bubble_gnt bubble_req} {
     set corner_y [expr {$corner_y - [ord::microns_to_dbu 0.27]}]
 }
 
+# Nets that run straight from one partition to another, the hops and the result feedthrough, carry
+# no logic of the top. Repairs leave them alone, so that each stays one M4 wire across the channel and
+# hold across it rests on the partitions' minimum delays.
+set direct 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set between 1
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set between 0
+        }
+    }
+    if {$between} {
+        set_dont_touch [get_nets [$net getName]]
+        incr direct
+    }
+}
+puts "place: $direct nets between partitions left as they are"
+
 # Global placement
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1

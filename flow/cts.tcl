@@ -1,0 +1,198 @@
+# Clock tree and repair at the slow and fast corners
+
+set corners {SS FF}
+source flow/common.tcl
+read_stage place
+read_constraints
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# The tree ends up on the upper layers. The platform's clock value has
+# nearly three times the resistance of M5.
+set_wire_rc -clock -layer M5
+
+set clock_buffer BUFx12_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set macro_buffer BUFx4_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 10
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk_core] getNet]
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Macros off the clock
+set macro_pins {}
+foreach inst [macro_instances] {
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne $clock_net} {
+    fail "[$inst getName]/clk is not on clk_core"
+  }
+  $pin disconnect
+  lappend macro_pins $pin
+}
+
+# Halves a list of {x y item} across its longer side until no part holds
+# more than size items
+proc split_by_place {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]
+}
+
+# Copies of a clock gate, one for each group of its registers, each placed
+# among its group; returns the names of the gate and its copies
+proc split_clock_gate {gate size} {
+  set block [ord::get_db_block]
+  set output [$gate findITerm GCLK]
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} {
+      lappend sinks [list {*}[iterm_center $iterm] $iterm]
+    }
+  }
+  set names {}
+  set index 0
+  foreach group [split_by_place $sinks $size] {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set name [$gate getName]_copy$index
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set x [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]]
+    set y [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]
+    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    lappend names [$copy getName]
+    incr index
+  }
+  return $names
+}
+
+# Each clock gate is split so that every copy drives 12 registers or fewer
+# as a leaf of the tree. Left whole, a gate sits two or three levels above
+# its registers. S1's gate, enabled straight from hdr_valid, then missed its
+# setup by 80 ps.
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_gates {*}[split_clock_gate $inst 12]
+  }
+}
+detailed_placement
+
+# The layout tool's own options, such as a bound on skew, come from the hooks
+set tree_options {}
+if {[info procs clock_tree_options] ne ""} {
+  set tree_options [clock_tree_options $leaf_gates]
+}
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] {*}$tree_options
+
+# The input of the leaf buffer of the register nearest to a point
+proc branch_net_near {x y} {
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {![string match SDFH* [[$inst getMaster] getName]] || $clock_pin eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [iterm_center $clock_pin] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [[[$driver getInst] findITerm A] getNet]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Macros back on the register tree, each behind a buffer of its own one
+# level above the leaf buffer of the nearest register. On a leaf or branch
+# net itself, a macro's pin and wire slowed that net's registers by 60 ps.
+# The buffer is a BUFx4: a BUFx12 by the pin, at the end of a row far from
+# the straps, was the pipe's worst point of drop at 0.71%.
+foreach pin $macro_pins {
+  set name [[$pin getInst] getName]
+  set net [branch_net_near {*}[iterm_center $pin]]
+  if {$net eq ""} {
+    fail "no clock net near $name"
+  }
+  $pin connect $net
+  insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $name/clk] -buffer_name ${name}_clock -net_name ${name}_clock
+  puts "macro clock: $name on [$net getName]"
+}
+
+proc mean_insertion {corner} {
+  estimate_parasitics -placement
+  set times [dict get [register_arrivals] $corner]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Delay at the root up to the target that both partitions share, so that
+# the top's equal branches align the hop registers
+set ::clock_tree_built 1
+set target [dict get $clock_insertion_target SS]
+set delays 0
+while {[mean_insertion SS] < $target - 9} {
+  if {[incr delays] > 6} {
+    fail "six buffers at the root do not reach $target ps"
+  }
+  insert_buffer -net [$clock_net getName] -buffer_cell $delay_buffer -buffer_name clock_delay -net_name clock_delay
+}
+puts "root delay: $delays buffers"
+
+# Constraints again, for budgets from the mean arrival. The tree's wires
+# must be estimated first, which the loop above has done.
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set out $build/cts
+file mkdir $out
+report_insertion $out/clock_before.txt
+report_clock_skew > $out/skew.txt
+
+# Repair at both corners
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+report_insertion $out/clock.txt
+report_clock_skew >> $out/skew.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout input_pin} > $out/paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $out/hold_paths.txt
+report_corner_slack $out/slack.txt
+
+write_stage cts

@@ -1,0 +1,86 @@
+Pipe clock tree
+===============
+
+We built the pipe's clock tree from the placed database (``make cts-pipe``)
+and repaired setup and hold at SS and FF together, with the constraints read
+again after the tree so that the port budgets count from its mean arrival.
+Four tries decided the shape of the tree stage.
+
+The first tree was RVT BUFx12 with skew bounded at 20 ps. Its mean insertion
+was 352 ps at SS, and setup missed by 71 ps at a clock gate::
+
+   [WARNING CTS-0927] clk_core reaches a clock gate or divider 157.8 ps before its last register.
+   [INFO LPN-0116] The worst path runs from hdr_valid to u_s1.u_gate.u_icg/ENA, with slack -70.838.
+
+S1's gate is enabled straight from ``hdr_valid``, which has 222 ps of the
+period. The gate drives 332 registers through two levels of buffers, so
+its own clock arrives some 130 ps before the mean, and the enable has
+nothing left for the gate's setup of 50 to 68 ps. LVT buffers brought the
+insertion to 264 ps. The tree builder's own gate copies did not help (still
+-76 ps), because each copy still sat above a buffer level, and the copies of
+``g_match_stage[3]`` came out 60 ps late on the timer.
+
+We then split every clock gate ourselves into copies of at most 16
+registers each, grouped by halving across the longer side, and marked the
+copies as leaves of the tree. The macros' clock pins came off the clock
+before the tree and went back on the net above the nearest register's leaf
+buffer. That put ``hdr_valid`` within 12 ps, but the register arrivals
+spread from 235 to 309 ps: each macro pin with its wire slowed the leaves on
+its net by up to 60 ps. Each macro now sits behind a BUFx12 of its own on
+that net, and the spread fell to 246.7 to 263.8 ps (98% of the registers).
+
+A first sign-off run then failed the clock slew limit at TT (69.3 ps
+against 60) on nine registers of one group, ``g_match_stage[3]``, whose
+gate had stayed where placement had left it while its copies were moved
+among their groups. Every copy, the gate itself too, is now placed at its
+group's centre, and the worst clock slew at TT is 41 ps.
+
+.. list-table:: Pipe at the tree stage, SS, estimated wires
+   :header-rows: 1
+
+   * - Tree
+     - Mean insertion
+     - Register spread
+     - Worst setup
+     - Where
+   * - RVT BUFx12
+     - 352 ps
+     - 345 to 368 ps (builder's estimate)
+     - -70.8 ps
+     - ``hdr_valid`` to S1 gate
+   * - LVT BUFx12, builder's gate copies
+     - 264 ps
+     - 244 to 340 ps
+     - -76.1 ps
+     - ``hdr_valid`` to S1 gate
+   * - own gate copies, macros on branch nets
+     - 256 ps
+     - 235 to 309 ps
+     - -12.0 ps
+     - ``hdr_valid`` to S1 gate
+   * - macros behind own buffers
+     - 254 ps
+     - 245 to 273 ps
+     - -8.6 ps
+     - ``hdr_valid`` to S1 gate
+   * - gate placed among its group, root buffer
+     - 248 ps
+     - 239 to 263 ps
+     - 0.0 ps
+     -
+   * - no root buffer (final)
+     - 227 ps
+     - 217 to 241 ps
+     - +0.2 ps
+     -
+
+The last change was the shared insertion target (Partition floorplans,
+section Clock tree). At 255 ps the pipe took a BUFx4 at its root. At
+220 ps it needs none, and its tree is 21 ps shorter. After routing,
+the final pipe meets setup by 2.5 ps at SS and hold by 10.5 ps at FF on the
+flow's extraction, with a mean insertion of 204.7 ps at SS and 120.5 ps at
+FF.
+
+Not checked: the equivalence of the split gates with the RTL by our own
+equivalence job, which still stops at global placement. Sign-off's
+equivalence and RTL checks passed on the routed netlist.
