@@ -1,0 +1,14 @@
+# Checks run on every landing: the function checks of the top, the pipe's
+# flow through global placement with its checks and the equivalence of its
+# last netlist, early sign-off of every placed level and the floorplan and
+# scan targets
+
+.PHONY: ci ci-function early-top
+
+ci: ci-function ci-pipe eqcheck-global-pipe early-pipe early-ecmp early-top check-targets check-targets-selftest
+
+ci-function:
+	signoff run signoff/usid_top.toml --only lock,design,bench,mutants
+
+early-top: place-top
+	signoff run signoff/usid_top.toml --early $(BUILD)/usid_top/3_place.def
