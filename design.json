@@ -83,7 +83,9 @@
   "model": "model/usid_model.sv",
   "macros": [
     "fakeram7_256x34",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "usid_pipe",
+    "usid_ecmp"
   ],
   "platform": "asap7",
   "flow": {
