@@ -10,5 +10,6 @@ ci: ci-function ci-pipe eqcheck-global-pipe early-pipe early-ecmp early-top chec
 ci-function:
 	signoff run signoff/usid_top.toml --only lock,design,bench,mutants
 
-early-top: place-top
+# The top is placed on the routed partitions' views, so CI routes them first
+early-top: route-pipe route-ecmp place-top
 	signoff run signoff/usid_top.toml --early $(BUILD)/usid_top/3_place.def
