@@ -13,7 +13,7 @@ set_wire_rc -clock -layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set macro_buffer BUFx4_ASAP7_75t_L
-set setup_margin 10
+set setup_margin 20
 set hold_margin 10
 
 set block [ord::get_db_block]
@@ -36,24 +36,24 @@ foreach inst [macro_instances] {
 }
 
 # Halves a list of {x y item} across its longer side until no part holds
-# more than size items
-proc split_by_place {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
+# more than size items or spans more than span, in database units
+proc split_by_place {items size span} {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && max($width, $height) <= $span || [llength $items] == 1} {
+    return [list $items]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_by_place [lrange $sorted $half end] $size]
+  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_by_place [lrange $sorted $half end] $size $span]
 }
 
 # Copies of a clock gate, one for each group of its registers, each placed
 # among its group; returns the names of the gate and its copies
-proc split_clock_gate {gate size} {
+proc split_clock_gate {gate size span} {
   set block [ord::get_db_block]
   set output [$gate findITerm GCLK]
   set sinks {}
@@ -64,7 +64,7 @@ proc split_clock_gate {gate size} {
   }
   set names {}
   set index 0
-  foreach group [split_by_place $sinks $size] {
+  foreach group [split_by_place $sinks $size [ord::microns_to_dbu $span]] {
     if {$index == 0} {
       set copy $gate
     } else {
@@ -92,14 +92,15 @@ proc split_clock_gate {gate size} {
   return $names
 }
 
-# Each clock gate is split so that every copy drives 12 registers or fewer
-# as a leaf of the tree. Left whole, a gate sits two or three levels above
-# its registers. S1's gate, enabled straight from hdr_valid, then missed its
-# setup by 80 ps.
+# Each clock gate is split so that every copy drives 12 registers or fewer,
+# all within 10 um, as a leaf of the tree. Left whole, a gate sits two or
+# three levels above its registers. S1's gate, enabled straight from
+# hdr_valid, then missed its setup by 80 ps. A copy whose registers spread
+# over 70 um gave them 66 ps of clock slew at TT, against a limit of 60.
 set leaf_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend leaf_gates {*}[split_clock_gate $inst 12]
+    lappend leaf_gates {*}[split_clock_gate $inst 12 10.0]
   }
 }
 detailed_placement

@@ -103,7 +103,9 @@ foreach line [split $text "\n"] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
             + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
-        incr missing
+        if {[incr missing] <= 20} {
+            puts "flat $corner no parasitics: $name"
+        }
     }
 }
 if {$listed != $unannotated + $partial} {
@@ -113,7 +115,6 @@ set share [expr {double($missing) / max($drivers, 1)}]
 puts [format "flat %s parasitics: %d of %d drivers without full parasitics (%.3f%%)" $corner $missing $drivers \
     [expr {100 * $share}]]
 if {$share > $unannotated_limit} {
-    puts [join [lrange [split $text "\n"] 0 30] "\n"]
     fail [format "%.3f%% of the drivers lack parasitics, over %.1f%%" [expr {100 * $share}] [expr {100 * $unannotated_limit}]]
 }
 

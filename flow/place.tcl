@@ -9,24 +9,20 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # nets get trees; sign-off holds the design to Liberty's limits only.
 set_max_fanout 24 [current_design]
 
-# A buffer for each output that has none. The scan chains are stitched
-# after the ports are buffered, and a chain that ends on a register whose
-# output also feeds logic leaves its scan_out on that net.
+# A buffer for each output that shares its net with logic. The scan chains
+# are stitched after the ports are buffered, and a chain that ends on a
+# register whose output also feeds logic leaves its scan_out on that net.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
     continue
   }
   set name [regsub -all {[][]} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block $port_buffer port_$name]
-  set port_net [odb::dbNet_create $block port_$name]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  set port_net [odb::dbNet_create $block port_net_$name]
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm A] connect $net

@@ -3,7 +3,6 @@
 set corners {SS FF}
 source flow/common.tcl
 read_stage cts
-set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal M2-M6 -clock M2-M6
 
@@ -15,7 +14,7 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 set_global_routing_layer_adjustment M2-M6 0.05
 
 set rules $platform/rcx_patterns.rules
-set setup_margin 10
+set setup_margin 20
 set hold_margin 10
 set out $build/route
 file mkdir $out
@@ -34,8 +33,16 @@ if {$overflow > 0} {
   fail "global routing overflows by $overflow, see $out/congestion.rpt"
 }
 
-# Repair on global routes
+# Constraints again, with the budgets counted from the mean arrival on the
+# global routes. Picked from the tree stage's estimate, the reference
+# register ran 12 ps ahead of the routed mean, and the result outputs
+# seemed 10 ps short.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -global_routing
+
+# Repair on global routes
 report_corner_slack $out/slack_global.txt
 global_route -start_incremental
 repair_design

@@ -68,18 +68,26 @@ group's centre, and the worst clock slew at TT is 41 ps.
      - 239 to 263 ps
      - 0.0 ps
      -
-   * - no root buffer (final)
+   * - no root buffer
      - 227 ps
      - 217 to 241 ps
      - +0.2 ps
      -
+   * - final: groups of 12, macro BUFx4, pairs moved
+     - 233 ps
+     - 224 to 251 ps
+     - -11.7 ps
+     - result outputs
 
-The last change was the shared insertion target (Partition floorplans,
-section Clock tree). At 255 ps the pipe took a BUFx4 at its root. At
-220 ps it needs none, and its tree is 21 ps shorter. After routing,
-the final pipe meets setup by 2.5 ps at SS and hold by 10.5 ps at FF on the
-flow's extraction, with a mean insertion of 204.7 ps at SS and 120.5 ps at
-FF.
+The last changes came from sign-off (Pipe sign-off; Static drop in the
+partitions). The shared insertion target fell from 255 to 220 ps, so that
+the pipe needs no buffer at its root and its tree is 21 ps shorter. The
+gates are now split into groups of at most 12, after one copy of 16 left a
+register at 66 ps of clock slew at TT, and the macro clock buffers are
+BUFx4. The final pipe, on the flow's extraction after routing, misses setup
+by 10.1 ps on the result outputs, which sign-off reads at +0.8 ps, and
+meets hold by 5.6 ps at FF. Its mean insertion is 208.0 ps at SS and
+122.9 ps at FF.
 
 Not checked: the equivalence of the split gates with the RTL by our own
 equivalence job, which still stops at global placement. Sign-off's

@@ -31,9 +31,9 @@ The first balance was set on placement estimates, and it did not hold
 after routing. The estimates price long clock wires high, and the top's own
 tree, which reaches 100 um west of the root, most of all::
 
-   cts: SS partitions' registers mean 350.5 ps, top's 379 registers mean 358.6 ps
-   route: u_ecmp registers 339.9 ps at SS on extracted wires, 1 delay buffers added
-   route: top's registers 38.0 ps early at SS, +2 delay buffers of 24.0 ps
+   cts: SS partitions' registers mean 348.4 ps, top's 379 registers mean 354.8 ps
+   route: u_ecmp registers 340.6 ps at SS on extracted wires, 1 delay buffers added
+   route: top's registers 26.8 ps early at SS, +1 delay buffers of 24.0 ps
 
 The route stage now settles the balance on extracted wires. It adds delay
 buffers in front of an early partition's pin and at the head of the top's
@@ -59,44 +59,44 @@ Result
      - FF pin
      - FF registers
    * - ``u_pipe0/clk_core``
-     - 140.8
-     - 362.2
-     - 84.5
-     - 215.0
+     - 140.7
+     - 359.4
+     - 84.4
+     - 212.6
    * - ``u_pipe1/clk_core``
-     - 135.6
-     - 358.3
-     - 79.6
-     - 210.3
+     - 135.3
+     - 355.4
+     - 79.4
+     - 207.9
    * - ``u_pipe2/clk_core``
-     - 130.8
-     - 354.7
-     - 76.2
-     - 207.4
+     - 134.4
+     - 358.4
+     - 77.4
+     - 207.0
    * - ``u_pipe3/clk_core``
-     - 141.5
-     - 362.2
-     - 85.1
-     - 215.2
+     - 141.3
+     - 359.4
+     - 85.0
+     - 212.8
    * - ``u_ecmp/clk_core``
-     - 155.1
-     - 364.1
-     - 90.4
-     - 212.9
+     - 155.0
+     - 364.8
+     - 90.3
+     - 212.8
    * - partitions' mean
      -
-     - 360.3
+     - 359.5
      -
-     - 212.2
+     - 210.6
    * - top's 379 registers, mean
      -
-     - 370.9
+     - 357.1
      -
-     - 215.7
+     - 207.3
 
-The partitions' registers lie within 9.4 ps of each other at SS and 7.8 ps
+The partitions' registers lie within 9.4 ps of each other at SS and 5.8 ps
 at FF, inside the 20 ps that the hop budgets allow. The top's registers are
-10.6 ps late at SS, less than half of a 24 ps delay buffer. Sign-off's
+2.4 ps early at SS and 3.3 ps early at FF. Sign-off's
 clock check passed all 16 items in a run on the previous views, with
 4.3 ps of skew and 25.9 ps of clock slew.
 

@@ -26,9 +26,9 @@ if {[info procs route_on_layer] ne ""} {
     route_on_layer M7 $trunk_nets
 }
 
-# Hops and the result feedthrough: every net from one partition's pin to a pin at the same height on
-# the other side of the channel becomes one fixed M4 wire from pin to pin. The router otherwise drops
-# vias onto the pins, 96 nm apart, and shorts neighbours there.
+# Each hop and each bit of the result feedthrough, a net from one partition's pin to a pin at the same
+# height across the channel, becomes one fixed M4 wire from pin to pin. The router otherwise drops vias
+# onto the pins, 96 nm apart, and shorts neighbours there.
 proc pin_shape {iterm} {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
@@ -63,11 +63,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "route: $straight nets between partitions laid as straight M4 wires"
 
-# Each other partition pin gets a fixed stub straight out into the halo on the pin's own layer, so
-# that the router meets the net there: M4 stubs of 0.30 or 0.45 um by turns at the sides, and M5
-# stubs of 0.08 or 0.12 um at the north and south edges, which end short of the supply vias on the
-# first rail. A via on the pin itself lands too close to the partition's obstruction, and vias at one
-# distance on neighbouring pins break spacing.
+# The remaining partition pins get a fixed stub straight out into the halo on the pin's own layer,
+# where the router meets the net. A via on the pin itself lands too close to the partition's
+# obstruction, and vias at one distance on neighbouring pins break spacing, so the stubs alternate
+# between two lengths, 0.30 and 0.45 um on M4 at the sides and 0.08 and 0.12 um on M5 at the north
+# and south edges. The M5 stubs end short of the supply vias on the first rail.
 proc add_stubs {nets} {
     set count 0
     foreach net $nets {
@@ -113,7 +113,7 @@ proc add_stubs {nets} {
     return $count
 }
 set stubs [add_stubs [[ord::get_db_block] getNets]]
-puts "route: $stubs partition pins given M4 stubs"
+puts "route: $stubs partition pins given stubs"
 
 # Global route. The last figure of the congestion report's Total row is the overflow, which must be 0.
 with_output_to_variable text {global_route -congestion_report_file $reports/5_congestion.rpt -verbose}
@@ -126,9 +126,9 @@ if {$overflow > 0} {
     fail "global routing overflows by $overflow, see $reports/5_congestion.rpt"
 }
 
-# Setup repair on global routes. Hold waits for extracted wires: the estimates put the partitions'
-# clock pins 15 to 40 ps later than the routed trunk on M7 brings them, and hold repair here padded
-# over a thousand header inputs that needed nothing.
+# Setup repair on global routes. Hold waits for extracted wires, because the estimates put the
+# partitions' clock pins 15 to 40 ps later than the routed trunk on M7 brings them, and hold repair
+# here padded over a thousand header inputs that needed nothing.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
