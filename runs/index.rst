@@ -59,3 +59,93 @@ a record beside this table.
      - 
      - 896
      - 002-first-placement
+   * - 010
+     - usid_pipe
+     - clock tree
+     - see record
+     - 0
+     - see record
+     - 
+     - 
+     - 
+     - 010-pipe-clock-tree
+   * - 011
+     - usid_ecmp
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 1,200 pins without access, then 0
+     - 
+     - 011-ecmp-macro-access
+   * - 012
+     - usid_pipe
+     - global route
+     - 
+     - 
+     - 
+     - 387 tracks, then 0
+     - 
+     - 
+     - 012-global-route-overflow
+   * - 013
+     - usid_pipe
+     - abstract in a trial top
+     - 
+     - 
+     - 
+     - 
+     - 646 shorts, then 0
+     - 
+     - 013-abstract-pin-access
+   * - 014
+     - usid_pipe
+     - sign-off
+     - +6.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 
+     - 014-pipe-signoff
+   * - 015
+     - usid_ecmp
+     - sign-off
+     - +21.8
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 
+     - 015-ecmp-signoff
+   * - 016
+     - both partitions
+     - sign-off, drop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 016-partition-drop
+   * - 020
+     - usid_top
+     - clock tree
+     - see record
+     - 
+     - see record
+     - 
+     - 
+     - 
+     - 020-top-clock-tree
+   * - 021
+     - usid_top
+     - detailed route
+     - +19.5
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 48, then 1 to 12
+     - 
+     - 021-top-route
