@@ -157,6 +157,31 @@ foreach mode {func shift} {
     report_checks -path_delay min -scenes $scene -format end -group_path_count 10 -digits 1
 }
 
+# The paths that cross a partition's edge, against the budgets that each partition was built to
+set crossings {
+    "hop out, pipe to ECMP" {u_ecmp/hop*}
+    "hop back, ECMP to pipe" {u_pipe*/ecmp_member* u_pipe*/ecmp_status*}
+    "result, pipe to ECMP feedthrough" {u_ecmp/in*}
+    "headers into the pipes" {u_pipe*/hdr*}
+    "top to partitions" {u_pipe*/upd_* u_pipe*/rst_n u_ecmp/upd_* u_ecmp/rst_n}
+    "partitions to the top" {u_pipe*/evt_* u_ecmp/evt_*}
+}
+foreach mode {func shift} {
+    foreach {label patterns} $crossings {
+        set pins [get_pins -quiet $patterns]
+        if {![llength $pins]} {
+            fail "no pins for $label"
+        }
+        set line "flat $corner $mode $label:"
+        foreach side {max min} kind {setup hold} {
+            set path [lindex [find_timing_paths -path_delay $side -scenes ${mode}_$corner -through $pins \
+                -group_path_count 1 -sort_by_slack] 0]
+            append line [expr {$path eq "" ? " no $kind path" : [format " %s %.1f ps" $kind [get_property $path slack]]}]
+        }
+        puts $line
+    }
+}
+
 if {$violated > 0} {
     fail "$violated failing endpoints, see $out/*_$corner.rpt"
 }

@@ -73,21 +73,22 @@ group's centre, and the worst clock slew at TT is 41 ps.
      - 217 to 241 ps
      - +0.2 ps
      -
-   * - final: groups of 12, macro BUFx4, pairs moved
-     - 233 ps
-     - 224 to 251 ps
-     - -11.7 ps
+   * - final: groups of 12 within 40 um, macro BUFx4, pairs moved
+     - 231 ps
+     - 220 to 246 ps
+     - -10.8 ps
      - result outputs
 
 The last changes came from sign-off (Pipe sign-off; Static drop in the
 partitions). The shared insertion target fell from 255 to 220 ps, so that
 the pipe needs no buffer at its root and its tree is 21 ps shorter. The
-gates are now split into groups of at most 12, after one copy of 16 left a
-register at 66 ps of clock slew at TT, and the macro clock buffers are
-BUFx4. The final pipe, on the flow's extraction after routing, misses setup
-by 10.1 ps on the result outputs, which sign-off reads at +0.8 ps, and
-meets hold by 5.6 ps at FF. Its mean insertion is 208.0 ps at SS and
-122.9 ps at FF.
+gates are now split into groups of at most 12 registers within 40 um,
+after a group of 12 spread over 70 um left registers at 66 ps of clock
+slew at TT; a bound of 10 um made 720 copies and added 47 ps of insertion,
+and 25 um added 28 ps. The macro clock buffers are BUFx4. The final pipe,
+on the flow's extraction after routing, misses setup by 8.1 ps on the
+result outputs, which sign-off reads at +2.4 ps, and meets hold by 4.9 ps
+at FF. Its mean insertion is 206.9 ps at SS and 122.3 ps at FF.
 
 Not checked: the equivalence of the split gates with the RTL by our own
 equivalence job, which still stops at global placement. Sign-off's

@@ -1,9 +1,9 @@
 ECMP sign-off
 =============
 
-We ran the whole sign-off on the routed ECMP partition twice
-(``make signoff-ecmp``). The first run took 17 minutes and the second,
-which ran beside a partial run of the pipe, 25.
+We ran the whole sign-off on the routed ECMP partition four times
+(``make signoff-ecmp``), in 17 to 25 minutes each, and twice the slack
+check alone while the layout changed.
 
 The first run failed three items that are the layout's or the
 configuration's to mend, besides the function checks that then waited for
@@ -34,8 +34,12 @@ mutants, gate-level simulation and power. One item still fails by a hair::
 The worst nodes are now the R0 macros of each pair, which have only one M5
 strap of each net over them, where the mirrored macros have two. Straps of
 0.216 um instead of 0.12 um would widen that path, but global routing then
-overflowed by 2 tracks over the macros, and we took them back. The item
-stands in the pending list, and ``record`` waits for a recorded run.
+overflowed by 2 tracks over the macros, and we took them back. The third
+run was stopped at once for a fault of the pipe's placement stage, and the
+fourth, on the final layout (BUFx4 macro clock buffers, a buffer of its own
+for each output that shared its net with logic), read the same 0.504%.
+That item stands in the pending list, and ``record`` waits for a recorded
+run.
 
 .. list-table:: ECMP sign-off
    :header-rows: 1
@@ -43,24 +47,35 @@ stands in the pending list, and ``record`` waits for a recorded run.
    * - Figure
      - First run
      - Second run
+     - Fourth run (final)
    * - setup slack (SS)
      - +16.6 ps
      - +21.8 ps
+     - +8.9 ps
    * - hold slack (FF)
      - +12.3 ps
      - +12.7 ps
+     - +11.2 ps
    * - static drop, VDD / VSS
      - 0.655% / 0.702%
+     - 0.483% / 0.504%
      - 0.483% / 0.504%
    * - power (TT, workload)
      - 98.1 mW
      - 98.2 mW
+     - 98.2 mW
+   * - mean insertion, SS / TT / FF
+     -
+     - 194.7 / 144.5 / 116.0 ps
+     - 197.6 / 146.7 / 117.8 ps
    * - bench: lookups a cycle, latency
      - not run
+     - 4, 16 cycles
      - 4, 16 cycles
    * - verdict
      - FAIL, 21 passed
      - FAIL, 26 passed
+     - FAIL, 26 passed, ir only
 
 The power and drop count the fakeram macros by their Liberty and the
 2.0 mW each that the limits add, and the drop is static, fed at every M6

@@ -61,8 +61,8 @@ past a strap like the ECMP's.
    * - final layouts
      - PIPEVDD
      - PIPEVSS
-     - ECMPVDD
-     - ECMPVSS
+     - 0.483
+     - 0.504
 
 We also tried M5 straps of 0.216 um in the ECMP partition, since each of
 its upright R0 macros has only one strap of each net over it. Global

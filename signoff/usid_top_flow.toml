@@ -1,5 +1,8 @@
 # usid_top: modes, files, partitions, scan, crossings and supply, as the flow builds them
 
+# The deck reads the merged GDS of all five partitions, which takes longer than a block's time-outs
+patience = 2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/usid_top.sdc"]
