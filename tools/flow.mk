@@ -192,3 +192,9 @@ $(BUILD)/%/eqcheck_global/pass: $(BUILD)/%/eqcheck_global/inputs.sha256
 
 .PHONY: $(PARTITIONS:%=eqcheck-global-%)
 $(foreach partition,$(PARTITIONS),$(eval eqcheck-global-$(partition): $(BUILD)/usid_$(partition)/eqcheck_global/pass))
+
+# Tool-neutral names for the equivalence targets, which the rest of the
+# project uses
+.PHONY: $(PARTITIONS:%=equiv-%) $(PARTITIONS:%=equiv-global-%)
+$(foreach partition,$(PARTITIONS),$(eval equiv-$(partition): eqcheck-$(partition)))
+$(foreach partition,$(PARTITIONS),$(eval equiv-global-$(partition): eqcheck-global-$(partition)))
