@@ -5,7 +5,7 @@
 
 .PHONY: ci ci-function early-top
 
-ci: ci-function ci-pipe eqcheck-global-pipe early-pipe early-ecmp early-top check-targets check-targets-selftest
+ci: ci-function ci-pipe equiv-global-pipe early-pipe early-ecmp early-top check-targets check-targets-selftest
 
 ci-function:
 	signoff run signoff/usid_top.toml --only lock,design,bench,mutants
