@@ -141,7 +141,7 @@ proc report_corner_slack {file} {
 
 # Clock arrival at each register, midway between early and late, in ps as
 # {corner {time ...}}. Macros are left out, as sign-off leaves them. The
-# sign-off helper that the constraints source measures it, in one of two
+# sign-off procedure that the constraints source measures it, in one of two
 # forms, by the timer that reads it.
 proc register_arrivals {} {
   set macro_pins [lmap inst [macro_instances] {string cat [$inst getName] /clk}]
