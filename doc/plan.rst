@@ -40,8 +40,11 @@ Levels and names
 Both partitions are instantiated with no parameter override, so the four
 pipes share one netlist, one LEF and one Liberty set. The number of ranges
 in each pipe, ``NUM_RANGES`` in ``usid_pkg``, is the sizing parameter
-(planned 32, accepted 16 to 48). Its value is set from the first cell count
-and recorded in the run table.
+(planned 32, accepted 16 to 48). The first synthesis counted the pipe at
+8,817 cells with 16 ranges, 10,459 with 32 and 12,121 with 48, so
+``NUM_RANGES`` is 48, the value nearest to the estimate (run 001). The
+levels stay well under their estimates: about 63,500 cells in all after
+synthesis and 75,500 after placement, against 112,000.
 
 Normal operation
 ----------------
@@ -521,8 +524,12 @@ buffered feedthrough in its ECMP lane to the east pins. The north strip
 holds the top's logic.
 
 The outlines, the macro placement, the pin order on every edge and the
-derivation of the die size from the first synthesis are in the floorplan
-section of the flow (flow/floorplan), and their figures in the run table.
+derivation of the die size from the first synthesis are in the partition
+floorplans document (flow/floorplan.rst), and their figures in the run
+table. The pipe is 167.184 x 54.000 um at 54% starting utilization, the
+ECMP partition 66.528 x 233.280 um at 52%, and the block 247.968 x 247.590
+um (aspect 1.002), with 4.32 um channels between the pipes and an 8.208 um
+central channel.
 
 Port budgets
 ------------
