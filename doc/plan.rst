@@ -11,7 +11,7 @@ result leaves exactly 16 core cycles after its header arrived, whatever the
 action, because the next stage of the switch schedules results by count.
 
 The ports and registers, with every outcome that software or the parser can
-observe, are in the interface specification (doc/interface.rst). This page
+observe, are in the interface specification, Yellowwood-USID interface. This page
 explains how the block works and derives its main sizes and margins.
 
 Levels and names
@@ -524,9 +524,8 @@ buffered feedthrough in its ECMP lane to the east pins. The north strip
 holds the top's logic.
 
 The outlines, the macro placement, the pin order on every edge and the
-derivation of the die size from the first synthesis are in the partition
-floorplans document (flow/floorplan.rst), and their figures in the run
-table. The pipe is 167.184 x 54.000 um at 54% starting utilization, the
+derivation of the die size from the first synthesis are in Partition
+floorplans, and their figures in the run table. The pipe is 167.184 x 54.000 um at 54% starting utilization, the
 ECMP partition 66.528 x 233.280 um at 52%, and the block 247.968 x 247.590
 um (aspect 1.002), with 4.32 um channels between the pipes and an 8.208 um
 central channel.
