@@ -3,7 +3,7 @@ Yellowwood-USID interface
 
 This page gives everything that the parser, the next stage and software see
 at the block's ports, and the ports of the two partitions as the top joins
-them. How the block works is in the specification (doc/plan.rst). Cycle
+them. How the block works is in the specification, Yellowwood-USID specification. Cycle
 numbers count ``clk_core`` rising edges, and a signal is sampled at the
 rising edge that ends its cycle.
 
