@@ -93,14 +93,14 @@ proc split_clock_gate {gate size span} {
 }
 
 # Each clock gate is split so that every copy drives 12 registers or fewer,
-# all within 10 um, as a leaf of the tree. Left whole, a gate sits two or
+# all within 40 um, as a leaf of the tree. Left whole, a gate sits two or
 # three levels above its registers. S1's gate, enabled straight from
 # hdr_valid, then missed its setup by 80 ps. A copy whose registers spread
 # over 70 um gave them 66 ps of clock slew at TT, against a limit of 60.
 set leaf_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend leaf_gates {*}[split_clock_gate $inst 12 10.0]
+    lappend leaf_gates {*}[split_clock_gate $inst 12 40.0]
   }
 }
 detailed_placement
