@@ -7,10 +7,9 @@ again after the tree so that the port budgets count from its mean arrival.
 Four tries decided the shape of the tree stage.
 
 The first tree was RVT BUFx12 with skew bounded at 20 ps. Its mean insertion
-was 352 ps at SS, and setup missed by 71 ps at a clock gate::
-
-   [WARNING CTS-0927] clk_core reaches a clock gate or divider 157.8 ps before its last register.
-   [INFO LPN-0116] The worst path runs from hdr_valid to u_s1.u_gate.u_icg/ENA, with slack -70.838.
+was 352 ps at SS, the tree reached one clock gate 158 ps before its last
+register, and setup missed by 70.8 ps from ``hdr_valid`` to the enable of
+S1's gate (``u_s1.u_gate.u_icg/ENA``).
 
 S1's gate is enabled straight from ``hdr_valid``, which has 222 ps of the
 period. The gate drives 332 registers through two levels of buffers, so

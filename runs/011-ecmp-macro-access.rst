@@ -3,20 +3,16 @@ ECMP macros and feedthrough
 
 The first detailed route of the ECMP partition (``make route-ecmp``)
 stopped before it began. Its macros, turned on their side, had been placed
-with ``-exact`` at row-grid places, so no macro pin lay on an M4 track::
-
-   [ERROR DRT-0073] No access point for u_lane3.u_member1.u_macro/rd_out[0] (fakeram7_256x32).
-   1200 pins have none
+with ``-exact`` at row-grid places, so none of the 1,200 macro pins lay on
+an M4 track and the router found no access point on any of them.
 
 The pipe had the same fault with upright macros, and was cured by letting
 the macro placement snap the pipe's macros onto the tracks (5.952 um where
 5.94 was asked for). For the ECMP we put each turned macro's pin edge on
 the M4 and M5 tracks by hand. The route then ran, and ended with 2,668
-markers, 1,200 of them shorts, one at each macro pin::
-
-   violation type: Short
-       srcs: net:_02965_ inst:u_lane3.u_member1.u_macro
-       bbox = (12.1330, 22.9440) - (12.2170, 22.9680) on Layer M4
+markers, 1,200 of them shorts, one at each macro pin. A typical one is
+the M4 pad of net ``_02965_``, from x = 12.133 to 12.217 um at
+y = 22.944 um, inside the obstruction of ``u_lane3.u_member1.u_macro``.
 
 A turned macro has its M4 pins in a row along a horizontal edge, 0.048 um
 apart, and M4 runs horizontally, so every pin must be reached by a via from

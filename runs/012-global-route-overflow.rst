@@ -3,11 +3,10 @@ Global route overflow
 
 The route stage judges the global route before it spends time on the
 detailed one. With the platform's setting, a quarter of every layer held
-back, the pipe's global route ended over capacity::
-
-   [INFO GRT-9010] 375 gcell edges exceed the adjusted capacity by 387 tracks; all have free tracks.
-   Total           906190        262238           28.94%             5 /  0 / 387
-   [INFO GRT-9011] Tightest area (42.2, 16.0) (44.5, 18.2) um: 110% of what detailed routing can fill
+back, the pipe's global route ended 387 tracks over capacity on 375 gcell
+edges, 5 of them at most on one horizontal edge, and the tightest area,
+(42.2, 16.0) to (44.5, 18.2) um, was filled to 110% of what detailed
+routing can use.
 
 The congestion report puts the overflow on horizontal gcell edges in two
 places. Most is in the strips south and north of the macro row, for example

@@ -1,7 +1,7 @@
 Pipe sign-off
 =============
 
-We ran the sign-off on the routed pipe eight times (``make signoff-pipe``),
+We ran the sign-off on the routed pipe nine times (``make signoff-pipe``),
 each time with the routed DEF, the synthesized netlist and the GDS from
 ``make gds-pipe``. A whole run took 13 to 16 minutes.
 
@@ -72,14 +72,27 @@ name, which the netlist reader refused; they are now named apart.
      - 59.9 ps
      - 0.485%
      - electrical
-   * - 8 (final)
-     - RUN8SETUP
-     - RUN8HOLD
-     - RUN8SLEW
-     - RUN8DROP
-     - RUN8FAILED
+   * - 8
+     - not kept
+     - not kept
+     - 66.5 ps
+     - passed
+     - clocks
+   * - 9 (final)
+     - +2.4 ps
+     - +5.1 ps
+     - 42.0 ps
+     - 0.472%
+     - none
 
-RUN8TEXT
+Run eight failed the clock slew again, 66.5 ps on three registers of one
+copy of S1's gate, whose twelve registers lay over 70 um apart: halving by
+count alone does not bound a group's spread when a gate's registers are
+scattered. Groups now also span at most 40 um. The ninth run passed every
+check, and the verdict is OPEN only because ``record`` has no recorded
+figures yet, which the pending list says. It reads 43.3 mW on the workload,
+a mean insertion of 209.0, 155.1 and 124.7 ps at SS, TT and FF, 24.6 ps of
+clock skew and 59.6% utilization.
 
 The DRC deck ran on 36 of the die's 102 windows, as it does for ASAP7, and
 left out the markers of rules that stock blocks break too. LVS traced the

@@ -58,16 +58,20 @@ past a strap like the ECMP's.
      - 0.455
      -
      -
-   * - final layouts
-     - PIPEVDD
-     - PIPEVSS
+   * - final layouts, after later changes to the tree
+     - 0.472
+     - 0.449
      - 0.483
      - 0.504
 
-We also tried M5 straps of 0.216 um in the ECMP partition, since each of
-its upright R0 macros has only one strap of each net over it. Global
-routing then overflowed by 2 tracks over the macros, and we took the wider
-straps back.
+The ECMP partition still misses on VSS by 0.004 points, at the centre of
+an R0 macro, and stands in the pending list. Each upright R0 macro has
+only one M5 strap of each net over it, where the mirrored ones have two,
+and with pairs 16.72 um wide on a 5.4 um pitch no placement gives every
+macro two while keeping a strap near each column's ends. We tried M5
+straps of 0.216 um instead of 0.12, but global routing then overflowed by
+2 tracks over the macros, and we took them back. A finer M5 pitch in the
+ECMP partition is the next thing to try.
 
 The drop is static, fed at every M6 pin shape as an ideal source, with the
 workload's activity from a run without cell delays and the fakeram macros
