@@ -64,8 +64,9 @@ stays open until that test or run exists and passes.
      - Budgets count from the mean clock arrival, the top's registers are
        balanced to the partitions' insertion delay, and the result path is
        split 160, 10, 120 and 60 ps.
-     - open: the partitions' sign-off runs with these budgets and the flat
-       timing run, after routing
+     - the partitions' sign-off runs (runs 014 and 015) and the flat timing
+       run (run 023: result path +124.0 ps setup at SS); the top's whole
+       sign-off run is still open
    * - R7
      - Counting only cells over the area beside the macros, the ECMP
        outline reaches 24 to 33%, not 52%, and the floorplan check fails.
@@ -115,5 +116,7 @@ stays open until that test or run exists and passes.
      - medium
      - One insertion-delay target for both partitions, and minimum-delay
        budgets on every hop port.
-     - open: the partitions' constraints carry the minimum delays; the flat
-       timing run after routing checks them
+     - the partitions' constraints carry the minimum delays, their routed
+       means are 8.8 ps apart at SS (Partition floorplans, section Clock
+       tree), and the flat timing run passes hold at FF (run 023: hops
+       +62.6 and +69.2 ps)
