@@ -1,7 +1,4 @@
-# Flat timing of the whole block at one corner, in func and shift mode. Each level's routed netlist is
-# linked into one hierarchy and each partition copy takes its own level's parasitics, so the paths
-# across partition edges are timed on the real trees instead of the Liberty views. The run ends with
-# "flat CORNER PASS" only if every file was read, the parasitics cover the design and no check fails.
+# Flat timing of the whole block, partitions by their routed netlists, at one corner in both modes
 
 set corner $::env(FLAT_CORNER)
 set libs $::env(FLAT_LIBS_$corner)
@@ -51,7 +48,7 @@ proc read_parasitics {} {
 read_parasitics
 
 # Both modes from the one constraints file, which picks its mode from SIGNOFF_MODE. The fakeram views
-# are typical only, so their cells take 10% either way on top of the file's 5%.
+# are typical only, so their cells take 10% either way in place of the file's 5%.
 set ::clock_tree_built 1
 foreach mode {func shift} {
     set ::env(SIGNOFF_MODE) $mode
@@ -182,6 +179,7 @@ foreach mode {func shift} {
     }
 }
 
+# The make rule passes only on this last line
 if {$violated > 0} {
     fail "$violated failing endpoints, see $out/*_$corner.rpt"
 }

@@ -31,9 +31,9 @@ The first balance was set on placement estimates, and it did not hold
 after routing. The estimates price long clock wires high, and the top's own
 tree, which reaches 100 um west of the root, most of all::
 
-   cts: SS partitions' registers mean 348.4 ps, top's 379 registers mean 354.8 ps
-   route: u_ecmp registers 340.6 ps at SS on extracted wires, 1 delay buffers added
-   route: top's registers 26.8 ps early at SS, +1 delay buffers of 24.0 ps
+   cts: SS partitions' registers mean 348.9 ps, top's 379 registers mean 341.7 ps
+   route: u_ecmp registers 343.4 ps at SS on extracted wires, 1 delay buffers added
+   route: top's registers 40.3 ps early at SS, +2 delay buffers of 24.0 ps
 
 The route stage now settles the balance on extracted wires. It adds delay
 buffers in front of an early partition's pin and at the head of the top's
@@ -59,46 +59,46 @@ Result
      - FF pin
      - FF registers
    * - ``u_pipe0/clk_core``
-     - 140.7
-     - 359.4
-     - 84.4
-     - 212.6
+     - 143.2
+     - 362.5
+     - 89.7
+     - 218.5
    * - ``u_pipe1/clk_core``
-     - 135.3
-     - 355.4
-     - 79.4
-     - 207.9
+     - 138.4
+     - 359.2
+     - 84.9
+     - 214.0
    * - ``u_pipe2/clk_core``
-     - 134.4
-     - 358.4
-     - 77.4
-     - 207.0
+     - 133.4
+     - 355.3
+     - 81.4
+     - 211.0
    * - ``u_pipe3/clk_core``
-     - 141.3
-     - 359.4
-     - 85.0
-     - 212.8
-   * - ``u_ecmp/clk_core``
-     - 155.0
-     - 364.8
+     - 144.0
+     - 362.7
      - 90.3
-     - 212.8
+     - 218.8
+   * - ``u_ecmp/clk_core``
+     - 157.8
+     - 367.5
+     - 95.8
+     - 218.2
    * - partitions' mean
      -
-     - 359.5
+     - 361.5
      -
-     - 210.6
+     - 216.1
    * - top's 379 registers, mean
      -
-     - 357.1
+     - 369.8
      -
-     - 207.3
+     - 215.8
 
-The partitions' registers lie within 9.4 ps of each other at SS and 5.8 ps
+The partitions' registers lie within 12.2 ps of each other at SS and 7.8 ps
 at FF, inside the 20 ps that the hop budgets allow. The top's registers are
-2.4 ps early at SS and 3.3 ps early at FF. Sign-off's
-clock check passed all 16 items in a run on the previous views, with
-4.3 ps of skew and 25.9 ps of clock slew.
+8.3 ps late at SS, a third of a delay buffer, and 0.3 ps early at FF. In the
+whole sign-off run (022) the clock check passed all 16 items, with 5.0 ps of
+skew at the top's registers and 26.6 ps of clock slew at TT.
 
 Not checked here: the skew between the partitions' registers inside the
 partitions, which only flat timing sees (run 023).

@@ -47,12 +47,12 @@ micron of a partition edge gets its stub back and is routed again.
    * - channel rows in gaps, hops as wires, stubs, no hold repair before routing
      - 0
      - 1
-   * - the same, with the pipe's views of 17:47
+   * - the same, with the partitions' final views
      - 0
-     - 12
+     - 9
 
-Global routing ends with no overflow; its first pass was 4 tracks short on
-4 gcell edges. Setup and hold after routing, on extracted wires:
+Global routing ends with no overflow; its first pass was 66 tracks short on
+66 gcell edges. Setup and hold after routing, on extracted wires:
 
 .. list-table:: Slack after routing, func mode, ps
    :header-rows: 1
@@ -62,26 +62,29 @@ Global routing ends with no overflow; its first pass was 4 tracks short on
      - Setup TNS
      - Hold WNS
    * - SS
-     - +19.5
+     - +15.3
      - 0
-     - +46.3
+     - +46.4
    * - FF
-     - +136.6
+     - +140.1
      - 0
-     - +14.6
+     - +14.8
 
-The markers left are all between a partition's own pin and that
-partition's obstruction, so no wire of the top takes part in them. For
-example, the pipe's newest abstract has an M5 obstruction 24 nm from its
-north pins at 46.2 and 100.2 um, and the ECMP abstract one 24 nm from
+The nine markers left all lie between a partition's own pin and that
+partition's obstruction, so no wire of the top takes part in them. The
+pipe's abstract has an M5 obstruction 24 nm from two of its north pins (the
+same two in all four pipes), and the ECMP's one 24 nm from
 ``upd_data[2]``::
 
    violation type: Metal Spacing
-           srcs: net:net1736 inst:u_ecmp
+           srcs: net:net1937 inst:u_ecmp
            bbox = (226.6800, 233.1960) - (226.7040, 233.2800) on Layer M5
 
-The finishing stage counts these and fails, as it should. The fix lies in
-the partitions' abstracts (run 022 lists what sign-off's checker finds).
+The finishing stage counts these and fails, as it should, after it has
+written the DEF, the netlist and the parasitics. Sign-off's checker leaves
+these nine out but finds 248 others of the same origin (run 022). The fix
+lies in the partitions' abstracts.
 
 The whole flow from the floorplan takes about 2 minutes with no marker
-left to mend and 7 minutes with the mending rounds.
+left to mend and 4 to 7 minutes with the mending rounds. Global routing
+ends with no overflow in every run since the channel change.

@@ -11,9 +11,9 @@ only. The session fails on a missing file, on more than 0.1% of the
 driving pins without parasitics (outputs that drive nothing aside), and on
 any failing endpoint.
 
-The partitions' parasitics are those of their last whole sign-off runs
-(pipe at 19:06 on its 18:52 route, ECMP at 18:45 on its 18:28 route), and
-the top's those of its own sign-off run 022. An earlier try with the ECMP
+The parasitics are those of each level's last whole sign-off run (pipe
+and ECMP before 19:30, top in run 022), all three on the layouts that the
+top was built with. Each session took about 25 seconds. An earlier try with the ECMP
 parasitics of 16:48 against its newer netlist stopped as it should::
 
    flat SS parasitics: 3899 of 98139 drivers without full parasitics (3.973%)
@@ -35,7 +35,7 @@ Result
      - +18.3
    * - SS
      - shift
-     - +334.4
+     - +342.2
      - +18.3
    * - FF
      - func
@@ -43,12 +43,12 @@ Result
      - +5.1
    * - FF
      - shift
-     - +623.5
+     - +626.6
      - +5.1
 
 The worst setup path at SS lies inside the ECMP partition, from
 ``u_lane0.count_s10[1]`` to ``u_lane0.ce_s11[0]``, and the worst hold path
-at FF inside pipe 1, a scan hop from ``res_dst[94]`` to a return-stage
+at FF inside pipe 0, a scan hop from ``res_dst[94]`` to a return-stage
 flop. Hold is the same in both modes because the scan flops' hold checks
 on SI and D carry no condition on SE, so both are timed in each mode.
 
@@ -61,37 +61,37 @@ on SI and D carry no condition on SE, so both are timed in each mode.
      - FF setup
      - FF hold
    * - hop out, pipe to ECMP
-     - +437.1
-     - +148.8
-     - +639.3
-     - +62.6
+     - +437.7
+     - +147.6
+     - +639.7
+     - +62.0
    * - hop back, ECMP to pipe
-     - +462.4
-     - +165.2
-     - +665.7
-     - +69.2
+     - +461.1
+     - +166.2
+     - +665.4
+     - +70.0
    * - result, pipe to ECMP feedthrough
-     - +124.0
-     - +122.9
-     - +255.1
-     - +59.0
+     - +124.7
+     - +123.5
+     - +255.6
+     - +59.6
    * - headers into the pipes
-     - +35.2
-     - +43.7
+     - +35.4
+     - +44.4
      - +144.5
-     - +7.1
+     - +7.3
    * - top to partitions
-     - +175.7
-     - +212.2
-     - +530.9
-     - +83.3
+     - +180.0
+     - +207.9
+     - +533.3
+     - +80.2
    * - partitions to the top
-     - +441.0
-     - +108.0
-     - +639.8
-     - +52.9
+     - +436.9
+     - +107.5
+     - +635.1
+     - +54.0
 
 No path that passes on the partitions' budgets fails flat, so no budget
 needs to move. The tightest crossing is hold on the header inputs at FF,
-7.1 ps, where the partitions' tree and the top's registers that set the
+7.3 ps, where the partitions' tree and the top's registers that set the
 input delays share only the root buffer.

@@ -1,6 +1,6 @@
-# usid_top GDS from the routed DEF, the partitions' GDS and the kit's cells; klayout -zz -r with
-# -rd layout_def=, out=, design=, lyt=, lefs= and gds=
-import re
+# usid_top GDS from the routed DEF, the partitions' GDS and the kit's cells. klayout -zz -r with
+# -rd layout_def=, out=, design=, lyt=, lefs= (absolute, as KLayout reads others from the DEF's folder)
+# and gds=, the partitions' files first
 import sys
 
 import klayout.db as db
@@ -26,23 +26,13 @@ if top is None:
     fail(f"the DEF holds no cell {design}")
 placed = {layout.cell(index).name for index in top.each_child_cell()}
 
+# Each partition's GDS brings its own copies of the kit's cells and vias. A cell that is already in the
+# layout keeps its first copy, and later files' instances point to it. Renaming the copies and joining
+# them afterwards lost half of the partitions' instances, which sign-off's LVS found.
 merge = db.LoadLayoutOptions()
-merge.cell_conflict_resolution = db.LoadLayoutOptions.RenameCell
+merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in gds.split():
     layout.read(path, merge)
-
-# Each partition's GDS brings its own copies of the kit's cells, which come in renamed (NAME$1). Their
-# instances go back to the one copy of each cell, so that every kit cell is held to the library once.
-copies = 0
-for cell in list(layout.each_cell()):
-    match = re.fullmatch(r"(.+)\$\d+", cell.name)
-    original = layout.cell(match.group(1)) if match else None
-    if original is None:
-        continue
-    for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = original.cell_index()
-    layout.delete_cell(cell.cell_index())
-    copies += 1
 
 missing = sorted(name for name in placed if layout.cell(name).is_empty())
 if missing:
@@ -69,5 +59,5 @@ boxes = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
 layout.write(out, save)
-print(f"GDS {out}: top {design}, {len(placed)} cell masters placed, {copies} duplicate kit cells joined, "
-      f"{pins} pin shapes copied to datatype 0, empty cells {', '.join(boxes) or 'none'}")
+print(f"GDS {out}: top {design}, {len(placed)} cell masters placed, {pins} pin shapes copied to datatype 0, "
+      f"empty cells {', '.join(boxes) or 'none'}")

@@ -1,5 +1,4 @@
-# Picture of the routed top from the DEF: partitions, channels, the top's cells and signal wires,
-# without the supply grid and the partitions' obstructions
+# Picture of the routed top from the DEF, without the supply grid and the partitions' obstructions
 
 foreach lef $::env(TOP_LEFS) {
     read_lef $lef
@@ -12,6 +11,6 @@ foreach control {"Nets/Power" "Nets/Ground" "Misc/Instances/Pins" "Misc/Instance
     lappend options -display_option [list $control false]
 }
 
-# About 600 pixels across the die
+# About 600 pixels across, margin included
 set die [[ord::get_db_block] getDieArea]
 save_image -resolution [expr {[ord::dbu_to_microns [$die dx]] / 545.0}] {*}$options $::env(TOP_PNG)
