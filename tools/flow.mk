@@ -92,6 +92,19 @@ $(BUILD)/%/route/route.odb: $(BUILD)/%/route/inputs.sha256
 
 $(BUILD)/%/route/route.def $(BUILD)/%/route/route.spef $(BUILD)/%/route/netlist.v: $(BUILD)/%/route/route.odb ;
 
+# LEF abstract of the routed partition: exact shapes along the edges, and
+# each signal pin over its own wire there
+$(BUILD)/%/abstract/inputs.sha256: $(BUILD)/%/route/route.odb FORCE
+	$(call content_hash,$< flow/abstract.tcl flow/abstract.py $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))
+
+$(BUILD)/%/abstract/abstract.lef: $(BUILD)/%/abstract/inputs.sha256
+	@rm -f $@
+	@echo "laypnr $* abstract"
+	@DESIGN=$* VT="$(VT_$*)" $(LAYPNR) flow/abstract.tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@python3 flow/abstract.py $(@D)/compact.lef $(@D)/exact.lef $@.new > $(@D)/abstract.txt
+	@cat $(@D)/abstract.txt
+	@mv $@.new $@
+
 # Liberty views of the routed partition, one session a corner
 $(BUILD)/%/route/views.sha256: $(BUILD)/%/route/route.odb FORCE
 	$(call content_hash,$< flow/views.tcl $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))
@@ -104,7 +117,7 @@ $(BUILD)/%/route/views.txt: $(BUILD)/%/route/views.sha256
 	      || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	  test -s $(@D)/$*_$$corner.lib || { echo "no $(@D)/$*_$$corner.lib"; exit 1; }; \
 	done
-	@ls $(@D)/$*.lef $(@D)/$*_FF.lib $(@D)/$*_TT.lib $(@D)/$*_SS.lib > $@
+	@ls $(@D)/$*_FF.lib $(@D)/$*_TT.lib $(@D)/$*_SS.lib > $@
 
 # Timing views for the top, one session a corner
 $(BUILD)/%/place/views.sha256: $(BUILD)/%/place/place.odb FORCE

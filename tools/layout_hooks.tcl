@@ -4,6 +4,12 @@
 # sign-off wants a buffer at every port
 set_opt_config -keep_port_buffers 1
 
+# Setup repair goes by the worst end, and stops when that one gains no more;
+# the ends that it can still close are then closed too. The feed-through
+# ports of the ECMP partition were the worst end, and its register paths
+# stayed 1.5 ps short of the period in its timing view.
+set_opt_config -close_reachable 1
+
 # The tree builder spends skew on timing unless -max_skew bounds it. The
 # split clock gates drive their registers as leaves, with no buffer below.
 proc clock_tree_options {leaf_gates} {

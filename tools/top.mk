@@ -10,8 +10,8 @@ TOP_RTL := $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES),$(sort $(wildcard rtl/us
 # Routed partition views, each Liberty written in a session of its own corner
 PIPE_ROUTE := build/usid_pipe/route
 ECMP_ROUTE := build/usid_ecmp/route
-PIPE_LEF ?= $(PIPE_ROUTE)/usid_pipe.lef
-ECMP_LEF ?= $(ECMP_ROUTE)/usid_ecmp.lef
+PIPE_LEF ?= build/usid_pipe/abstract/abstract.lef
+ECMP_LEF ?= build/usid_ecmp/abstract/abstract.lef
 partition_lib = build/usid_$(1)/route/usid_$(1)_$(2).lib
 PARTITION_GDS := build/usid_pipe/gds/usid_pipe.gds build/usid_ecmp/gds/usid_ecmp.gds
 
@@ -49,7 +49,7 @@ define top_stage
 	@grep -h "^$(1):" $(TOP_BUILD)/logs/$(basename $(@F)).log || true
 endef
 
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top picture-top \
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top picture-top views-top \
     signoff-top flat-timing clean-top
 
 synth-top: $(TOP_BUILD)/synth.v
@@ -60,6 +60,7 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 route-top: $(TOP_BUILD)/5_route.odb
 final-top: $(TOP_BUILD)/6_final.odb
 gds-top: $(TOP_BUILD)/6_final.gds
+views-top: $(TOP_BUILD)/handoff/views.txt
 picture-top: $(TOP_BUILD)/6_final.png
 
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/top.mk
@@ -101,6 +102,20 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb flow/top/finish.tcl $(TOP_CLO
 	$(call top_stage,finish,SS FF)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb ;
+
+# Views of the block for chip integration: its abstract, and a Liberty view for each corner, each
+# written in a session that has only that corner loaded
+TOP_HANDOFF_LIBS := $(foreach corner,SS TT FF,$(TOP_BUILD)/handoff/usid_top_$(corner).lib)
+
+$(TOP_BUILD)/handoff/views.txt: $(TOP_BUILD)/6_final.odb flow/top/views.tcl $(TOP_SHARED)
+	@mkdir -p $(TOP_BUILD)/handoff
+	@rm -f $@ $(TOP_HANDOFF_LIBS)
+	@for corner in SS TT FF; do \
+	  echo "laypnr usid_top views $$corner"; \
+	  TOP_CORNERS=$$corner TOP_LIBS_TT="$(call top_libs,TT)" $(TOP_LAYPNR) flow/top/views.tcl \
+	      > $(TOP_BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(TOP_HANDOFF_LIBS) $(TOP_BUILD)/handoff/usid_top.lef > $@
 
 # GDS: the kit's cells and the partitions' own GDS, streamed by KLayout with the platform's layer map.
 # The partitions' GDS are read as they stand: as prerequisites they would pull in the partitions' flow.
