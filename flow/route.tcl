@@ -92,12 +92,6 @@ write_stage route
 write_def $out/route.def
 write_verilog $out/netlist.v
 
-# The abstract has each layer's shapes grown to merge. The top's router
-# reached all 835 signal pins of the pipe through it with no marker, where
-# an abstract with every layer closed over the die left 8 shorts at the
-# pins and the top's own trial 646.
-write_abstract_lef $out/$design.lef
-
 # Timing on extracted wires
 extract_parasitics -ext_model_file $rules
 write_spef $out/route.spef

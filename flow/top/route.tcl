@@ -51,13 +51,19 @@ foreach net [[ord::get_db_block] getNets] {
     if {$layer ne "M4" || $other_layer ne "M4" || $y1 != $v1 || $y2 != $v2} {
         continue
     }
+    # The wire runs from the middle of the edge piece of one pin to that of the other: a pin may
+    # reach further in along its own wire, so its edge, not its length, sets the end
+    if {$x1 > $u1} {
+        lassign [list $x1 $y1 $x2 $y2 $u1 $v1 $u2 $v2] u1 v1 u2 v2 x1 y1 x2 y2
+    }
     set y [expr {($y1 + $y2) / 2}]
+    set inset [ord::microns_to_dbu 0.042]
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
     $encoder newPath [[ord::get_db_tech] findLayer M4] FIXED
-    $encoder addPoint [expr {min($x1, $u1) + ($x2 - $x1) / 2}] $y
-    $encoder addPoint [expr {max($x2, $u2) - ($x2 - $x1) / 2}] $y
+    $encoder addPoint [expr {$x2 - $inset}] $y
+    $encoder addPoint [expr {$u1 + $inset}] $y
     $encoder end
     incr straight
 }
