@@ -21,7 +21,22 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The macros' supply bars are on M4 and cross the M5 straps. Turned on their
 # side they run along them, so those are joined to M6 through stacked vias.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
+# A level may give the macros of one orientation M5 straps of their own
+# between the core's, where the core's cross them only once (macro_m5_straps:
+# orient, pitch and offset from the macro's west edge).
+set upright {R0 R180 MX MY}
+if {[info exists macro_m5_straps]} {
+  set orient [dict get $macro_m5_straps orient]
+  set upright [lsearch -all -inline -not -exact $upright $orient]
+  define_pdn_grid -name strapped_macros -voltage_domains CORE -macro -cells $macro_masters -orient [list $orient] \
+    -halo [list $macro_halo $macro_halo]
+  add_pdn_stripe -grid strapped_macros -layer M5 -width [dict get $pdn_m5 width] \
+    -spacing [dict get $pdn_m5 spacing] -pitch [dict get $macro_m5_straps pitch] \
+    -offset [dict get $macro_m5_straps offset]
+  add_pdn_connect -grid strapped_macros -layers {M4 M5}
+  add_pdn_connect -grid strapped_macros -layers {M5 M6}
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient $upright \
   -halo [list $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 define_pdn_grid -name turned_macros -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} \
