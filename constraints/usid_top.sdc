@@ -36,8 +36,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis [expr {$usid_mode eq "shift"}] [get_ports scan_en]
 }
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. The block's timing views leave the driving cell out, since it would
+# count into every arc.
+if {![info exists ::usid_no_drivers]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port groups

@@ -530,6 +530,63 @@ ECMP partition 66.528 x 233.280 um at 52%, and the block 247.968 x 247.590
 um (aspect 1.002), with 4.32 um channels between the pipes and an 8.208 um
 central channel.
 
+Power grid and bumps
+--------------------
+
+The static drop limit of 2% of the 0.7 V supply on each rail is shared out
+as 0.5% inside a partition and 1.5% in the top's grid, down to the
+partitions' supply pins; each SRAM macro counts 2.0 mW.
+
+Each partition has rails on M1 and M2, straps on M5 and M6 every 5.4 um,
+and its M6 straps as supply pins (Partition floorplans, section Power
+grid). The top has rails in its own rows, M7 straps of 0.544 um in VSS and
+VDD pairs every 10.8 um, which cross the partitions' M6 pins and join them
+through V6 cuts, and a mesh of 1.6 um straps on M8 (horizontal) and M9
+(vertical), a VSS and a VDD strap in every 5.2 um. A further M7 pair
+crosses the four pipes at their middle.
+
+Bumps stand on a square array, VDD and VSS alternating like a
+checkerboard, centred on the die: at a pitch p, each net has a bump on
+every second point, so each bump feeds 2p\ :sup:`2` of the die. The pads
+land on M9, and the top's supply pins are the pieces of its M9 straps
+under each pad.
+
+The pitch follows from the drop limit. The block draws 274 mW on
+0.0614 mm\ :sup:`2`, 6.4 uA per um\ :sup:`2`, nearly all of it in the
+partitions, so a bump carries 2p\ :sup:`2` times 6.4 uA per um\ :sup:`2`
+(11.5 mA at 30 um), and the drop of its spreading in the M8/M9 mesh grows
+with p\ :sup:`2`. To that comes a part that does not depend on the pitch:
+each partition's current comes up through its M6 pins, the V6 cuts and the
+M7 straps. Sign-off's drop check at three pitches settled the figure
+(run 024):
+
+.. list-table:: Worst static drop in the top's grid, % of 0.7 V (limit 1.5)
+   :header-rows: 1
+
+   * - Bump pitch, pad
+     - VDD
+     - VSS
+   * - 25 um, 12 um
+     - 1.30
+     - 1.25
+   * - 30 um, 14 um
+     - 1.18
+     - 1.10
+   * - 40 um, 16 um
+     - 1.50
+     - 1.66
+
+The bumps are at 30 um, with pads of 14 um, the coarsest array tried that
+meets the limit on both rails. The worst points are at the pipes' middle.
+Chip integration must provide this pitch over the block; a coarser array
+needs a thicker top metal than M9.
+
+The check takes each partition's current at the middle of each of its M6
+supply pins. The M7 pair over the pipes' middle puts a strap of each net
+within 0.6 um of that point, where the regular pitch left 5.4 um along a
+pin of 0.288 um; at a 25 um pitch it took the worst point from 1.77% to
+1.25% on VSS (run 024).
+
 Port budgets
 ------------
 

@@ -153,26 +153,7 @@ reason = "core-domain resets, whose release the AHB side waits for"
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Feed points on the M9 straps under the bumps, 50 um apart on each rail and staggered between rails
+# The supply pins are the pieces of the M9 straps under the bumps (30 um array, 14 um pads; see the
+# specification, section Power grid and bumps), and the check feeds each net over them
 [power]
 mode = "func"
-sources.VDD = [
-  ["M9", 23.6, 25], ["M9", 32.24, 25], ["M9", 23.6, 75], ["M9", 32.24, 75], ["M9", 23.6, 125],
-  ["M9", 32.24, 125], ["M9", 23.6, 175], ["M9", 32.24, 175], ["M9", 23.6, 225], ["M9", 32.24, 225],
-  ["M9", 75.44, 25], ["M9", 75.44, 75], ["M9", 75.44, 125], ["M9", 75.44, 175], ["M9", 75.44, 225],
-  ["M9", 118.64, 25], ["M9", 127.28, 25], ["M9", 118.64, 75], ["M9", 127.28, 75], ["M9", 118.64, 125],
-  ["M9", 127.28, 125], ["M9", 118.64, 175], ["M9", 127.28, 175], ["M9", 118.64, 225], ["M9", 127.28, 225],
-  ["M9", 170.48, 25], ["M9", 179.12, 25], ["M9", 170.48, 75], ["M9", 179.12, 75], ["M9", 170.48, 125],
-  ["M9", 179.12, 125], ["M9", 170.48, 175], ["M9", 179.12, 175], ["M9", 170.48, 225], ["M9", 179.12, 225],
-  ["M9", 222.32, 25], ["M9", 230.96, 25], ["M9", 222.32, 75], ["M9", 230.96, 75], ["M9", 222.32, 125],
-  ["M9", 230.96, 125], ["M9", 222.32, 175], ["M9", 230.96, 175], ["M9", 222.32, 225], ["M9", 230.96, 225],
-]
-sources.VSS = [
-  ["M9", 45.2, 50], ["M9", 53.84, 50], ["M9", 45.2, 100], ["M9", 53.84, 100], ["M9", 45.2, 150],
-  ["M9", 53.84, 150], ["M9", 45.2, 200], ["M9", 53.84, 200], ["M9", 97.04, 50], ["M9", 105.68, 50],
-  ["M9", 97.04, 100], ["M9", 105.68, 100], ["M9", 97.04, 150], ["M9", 105.68, 150], ["M9", 97.04, 200],
-  ["M9", 105.68, 200], ["M9", 148.88, 50], ["M9", 157.52, 50], ["M9", 148.88, 100], ["M9", 157.52, 100],
-  ["M9", 148.88, 150], ["M9", 157.52, 150], ["M9", 148.88, 200], ["M9", 157.52, 200], ["M9", 192.08, 50],
-  ["M9", 200.72, 50], ["M9", 192.08, 100], ["M9", 200.72, 100], ["M9", 192.08, 150], ["M9", 200.72, 150],
-  ["M9", 192.08, 200], ["M9", 200.72, 200],
-]

@@ -21,6 +21,11 @@ if {[llength $top_corners] > 1} {
 # M7 supply straps, VSS then VDD, in um. The floorplan keeps the north pins clear of them.
 set m7_straps {width 0.544 spacing 0.576 pitch 10.8 offset 5.4}
 
+# M8 and M9 mesh, the two nets alternating, and the bump array on M9 (see the partition
+# floorplans' power section for the pitch)
+set mesh_straps {width 1.6 spacing 1.0 pitch 5.2 offset 2.0}
+set bumps {pitch 30.0 pad 14.0}
+
 proc read_top_constraints {} {
     read_sdc $::env(TOP_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
