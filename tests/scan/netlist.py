@@ -16,7 +16,7 @@ CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"^DFF[HL]Q")
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_")
-INVERTER = re.compile(r"^INVx(\d+|p33|p67)_ASAP7_75t_")
+INVERTER = re.compile(r"^(INVx(\d+|p33|p67)|CKINVDCx\d+(p\d+)?)_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_")
 
 
