@@ -61,7 +61,7 @@ picture-$(1): $(BUILD)/usid_$(1)/place/place.png
 # the picture of the routed layout
 .PHONY: cts-$(1) route-$(1) gds-$(1) signoff-$(1)
 cts-$(1): $(BUILD)/usid_$(1)/cts/cts.odb
-route-$(1): $(BUILD)/usid_$(1)/route/route.odb $(BUILD)/usid_$(1)/route/views.txt
+route-$(1): $(BUILD)/usid_$(1)/route/route.odb $(BUILD)/usid_$(1)/route/views.txt $(BUILD)/usid_$(1)/abstract/abstract.lef
 gds-$(1): $(BUILD)/usid_$(1)/gds/usid_$(1).gds $(BUILD)/usid_$(1)/route/route.png
 
 $(BUILD)/usid_$(1)/gds/usid_$(1).gds: $(BUILD)/usid_$(1)/route/route.def flow/gds.py
@@ -165,5 +165,56 @@ check-targets-selftest: place-pipe place-ecmp place-top
 	  fi; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation through every chain of the routed levels, and the
+# four-state reset check on the RTL and on the routed top. See
+# tests/scan/README.rst and tests/xprop/README.rst.
+
+PIPE_NETLIST := $(BUILD)/usid_pipe/route/netlist.v
+ECMP_NETLIST := $(BUILD)/usid_ecmp/route/netlist.v
+TOP_NETLIST := $(BUILD)/usid_top/6_final.v
+
+.PHONY: scan-sim xprop scan-sim-selftest xprop-selftest
+scan-sim: route-pipe route-ecmp final-top
+	tests/scan/run_scan.py usid_pipe $(PIPE_NETLIST)
+	tests/scan/run_scan.py usid_ecmp $(ECMP_NETLIST)
+	tests/scan/run_scan.py usid_top $(TOP_NETLIST) --pipe $(PIPE_NETLIST) --ecmp $(ECMP_NETLIST)
+
+# Each check must fail on a damaged input: a chain with one link cut, a
+# reset removed from the RTL, and missing files
+scan-sim-selftest: place-ecmp
+	tests/scan/selftest.sh
+
+xprop-selftest:
+	tests/xprop/selftest.sh
+
+xprop: route-pipe route-ecmp final-top
+	tests/xprop/run_xprop.py
+	tests/xprop/run_xprop.py --netlist $(TOP_NETLIST) --pipe $(PIPE_NETLIST) --ecmp $(ECMP_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Views handed to chip integration: for each partition and the top, its GDS,
+# LEF abstract, Liberty at SS, TT and FF, final netlist, DEF, SPEF and
+# constraints.
+
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: gds-pipe gds-ecmp gds-top views-top
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/usid_pipe $(HANDOFF)/usid_ecmp $(HANDOFF)/usid_top
+	@for level in pipe ecmp; do \
+	  d=$(BUILD)/usid_$$level; h=$(HANDOFF)/usid_$$level; \
+	  cp $$d/gds/usid_$$level.gds $$d/route/netlist.v $$d/route/route.spef $$d/route/route.def $$h/ && \
+	  cp $$d/abstract/abstract.lef $$h/usid_$$level.lef && \
+	  for corner in SS TT FF; do cp $$d/route/usid_$${level}_$$corner.lib $$h/; done && \
+	  cp constraints/usid_$$level.sdc $$h/ || exit 1; \
+	done
+	@cp $(BUILD)/usid_top/6_final.gds $(BUILD)/usid_top/6_final.v $(BUILD)/usid_top/6_final.spef \
+	    $(BUILD)/usid_top/6_final.def constraints/usid_top.sdc $(BUILD)/usid_top/handoff/usid_top.lef \
+	    $(BUILD)/usid_top/handoff/usid_top_SS.lib $(BUILD)/usid_top/handoff/usid_top_TT.lib \
+	    $(BUILD)/usid_top/handoff/usid_top_FF.lib $(HANDOFF)/usid_top/
+	@find $(HANDOFF) -type f | sort
 
 -include ci.mk
