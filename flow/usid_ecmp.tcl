@@ -16,12 +16,12 @@ set scan_chains 6
 # a strap drew their current through the M2 rails, for 0.7% of drop. Each
 # pair therefore starts just past a strap, at the second and the eighth, so
 # that every column holds a strap within 2 um of each of its ends.
-# The R0 macro of each pair has one core strap of each net over it, 3.3 um
+# The R0 macro of each pair had one core strap of each net over it, 3.3 um
 # from its west edge and 4.9 um from its east edge, and its M4 supply bars
-# drew their current that far (0.504% of drop on VSS). Two straps of its
-# own, half a pitch from the core's, bring every point of a bar within 2.2 um
-# of a strap.
-set macro_m5_straps {orient R0 pitch 5.4 offset 0.576}
+# drew their current that far (0.504% of drop on VSS). Straps of the
+# macros' own at half the core's pitch bring every point of a bar within
+# 1.4 um of a strap of each net.
+set macro_m5_straps {orients {R0 MY} pitch 2.7}
 
 proc place_level_macros {width} {
   global lane_rows pdn_m5 macro_halo
