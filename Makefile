@@ -76,7 +76,7 @@ $(BUILD)/usid_$(1)/gds/usid_$(1).gds: $(BUILD)/usid_$(1)/route/route.def flow/gd
 
 $(BUILD)/usid_$(1)/route/route.png: $(BUILD)/usid_$(1)/route/route.def flow/picture.tcl
 	@echo "picture usid_$(1) routed"
-	@QT_QPA_PLATFORM=offscreen DEF=$$< PNG=$$@ MACROS="$(call design_macros,usid_$(1))" \
+	@QT_QPA_PLATFORM=offscreen DEF=$$< PNG=$$@ RESOLUTION=0.2 MACROS="$(call design_macros,usid_$(1))" \
 	    openroad -no_splash -exit flow/picture.tcl > $$(@D)/picture.log 2>&1 || { tail -5 $$(@D)/picture.log; exit 1; }
 
 # Sign-off of the routed partition, one whole run at a time
@@ -165,6 +165,15 @@ check-targets-selftest: place-pipe place-ecmp place-top
 	  fi; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# The pictures in doc/pictures, copied from the routed levels' builds
+
+.PHONY: pictures
+pictures: gds-pipe gds-ecmp picture-top
+	cp $(BUILD)/usid_pipe/route/route.png doc/pictures/usid_pipe_route.png
+	cp $(BUILD)/usid_ecmp/route/route.png doc/pictures/usid_ecmp_route.png
+	cp $(BUILD)/usid_top/6_final.png doc/pictures/usid_top_route.png
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation through every chain of the routed levels, and the

@@ -1,4 +1,4 @@
-# Picture of a placed partition, drawn by OpenROAD from the DEF
+# Picture of a placed or routed partition, drawn by OpenROAD from the DEF
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -9,4 +9,9 @@ foreach master $::env(MACROS) {
   read_lef $platform/lef/$master.lef
 }
 read_def $::env(DEF)
-save_image -resolution 0.05 $::env(PNG)
+# um per pixel: fine for the placement, coarser for the small routed picture
+set resolution 0.05
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(PNG)
