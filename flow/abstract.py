@@ -3,18 +3,18 @@
 
 Reads two LEF abstracts of the same layout: one whose obstructions are grown to
 merge (compact) and one with every shape exact. Writes the compact abstract,
-with two changes at each signal pin on the die's edge:
+with two changes at each signal pin:
 
-- the pin takes in the metal that touches it on its own layer, within a band
-  along the edges (touching metal is one net), so that it ends where its own
-  wire ends;
+- the pin takes in, on its own layer, all the metal that touches it and what
+  touches that in turn (touching metal is one net), so that it ends where its
+  own wire ends;
 - in a window around the pin so extended, on the pin's layer, the obstructions
   are the exact shapes, so that no grown shape abuts or swallows the pin.
 
 Everywhere else the grown shapes stand, so the top's router keeps out of the
 partition except on the open parts of the layers above its metal.
 
-    abstract.py COMPACT.lef EXACT.lef OUT.lef [BAND_UM [WINDOW_UM]]
+    abstract.py COMPACT.lef EXACT.lef OUT.lef [WINDOW_UM]
 """
 
 import re
@@ -116,26 +116,23 @@ def rect_line(rect, indent):
 
 def main():
     compact_path, exact_path, out_path = sys.argv[1:4]
-    band = float(sys.argv[4]) if len(sys.argv) > 4 else 2.0
-    grow = float(sys.argv[5]) if len(sys.argv) > 5 else 0.15
+    grow = float(sys.argv[4]) if len(sys.argv) > 4 else 0.15
     text, width, height, pins, compact_obs, obs_span = read_lef(compact_path)
     _, exact_width, exact_height, _, exact_obs, _ = read_lef(exact_path)
     if abs(width - exact_width) > EPS or abs(height - exact_height) > EPS:
         sys.exit("abstract: the two abstracts differ in size")
-    interior = (band, band, width - band, height - band)
 
-    # Exact shapes in the band, by layer, with a spatial index
-    band_shapes = {}
+    # Exact shapes by layer, with a spatial index
+    exact_shapes = {}
     for layer, rect in exact_obs:
-        for part in minus(rect, interior):
-            band_shapes.setdefault(layer, []).append(part)
-    band_index = {layer: index(shapes) for layer, shapes in band_shapes.items()}
-    absorbed = {layer: set() for layer in band_shapes}
+        exact_shapes.setdefault(layer, []).append(rect)
+    exact_index = {layer: index(shapes) for layer, shapes in exact_shapes.items()}
+    absorbed = {layer: set() for layer in exact_shapes}
 
-    # Each signal pin takes the band shapes that touch it, and what touches those
+    # Each signal pin takes the shapes that touch it, and what touches those
     new_ports = {}
     windows = {}
-    leaving = []
+    reach = 0.0
     for name in sorted(pins, key=lambda n: pins[n]["span"][0]):
         pin = pins[name]
         if pin["use"] not in ("SIGNAL", "CLOCK"):
@@ -145,16 +142,15 @@ def main():
         queue = list(rects)
         while queue:
             layer, rect = queue.pop()
-            shapes = band_shapes.get(layer, [])
-            for k in near(band_index.get(layer, {}), rect):
+            shapes = exact_shapes.get(layer, [])
+            for k in near(exact_index.get(layer, {}), rect):
                 if k in absorbed[layer] or not touches(shapes[k], rect):
                     continue
                 absorbed[layer].add(k)
                 taken.append((layer, shapes[k]))
                 queue.append((layer, shapes[k]))
-        # A piece cut at the band's inner edge continues inward under the grown obstruction
-        if any(touches(shape, interior) for _, shape in taken):
-            leaving.append(name)
+        for _, shape in taken:
+            reach = max(reach, min(shape[2], width - shape[0], shape[3], height - shape[1]))
         # One rectangle where the pin and its wire line up, else the pieces side by side
         merged = []
         for layer, rect in rects + taken:
@@ -194,8 +190,8 @@ def main():
         if layer not in obstructions:
             obstructions[layer] = []
             order.append(layer)
-        shapes = band_shapes.get(layer, [])
-        table = band_index.get(layer, {})
+        shapes = exact_shapes.get(layer, [])
+        table = exact_index.get(layer, {})
         for window in layer_windows:
             for k in near(table, window):
                 if k in absorbed[layer]:
@@ -236,10 +232,10 @@ def main():
     header = "# Written by flow/abstract.py from two abstracts of the routed layout\n"
     open(out_path, "w").write(header + "".join(out))
     count = sum(len(v) for v in obstructions.values())
-    print("abstract: %d of %d signal pins extended over their own metal, %d exact shapes in windows of %.2f um "
-          "around the pins, %d obstruction shapes, %d pins whose wire runs on past the %.1f um band"
+    print("abstract: %d of %d signal pins extended over their own metal, up to %.2f um from the edge, "
+          "%d exact shapes in windows of %.2f um around the pins, %d obstruction shapes"
           % (len(new_ports), sum(1 for p in pins.values() if p["use"] in ("SIGNAL", "CLOCK")),
-             exact_kept, grow, count, len(leaving), band))
+             reach, exact_kept, grow, count))
 
 
 if __name__ == "__main__":

@@ -38,9 +38,13 @@ the top's own final check had found.
      - 31 in the first of three tiles, on the top's own wires, when the
        check was stopped after 50 minutes
    * - grown shapes, exact ones in a 0.15 um window around each pin on
-       its layer, pins over their own wire
+       its layer, pins over their own wire within 2 um of the edges
      - 733 kB
-     - 0 (check took 3 minutes)
+     - 0 on the layouts of run 016 (check took 3 minutes), 1 on those of
+       run 025
+   * - as above, pins over all of their own wire on their layer
+     - 750 kB
+     - 0 on the layouts of run 025
 
 With every shape exact along the edges, the top's routes changed: the
 router dropped vias into the open parts of the pipes' edge band, for
@@ -50,10 +54,17 @@ in the first tile. The window form keeps the grown obstruction everywhere
 except around each pin, so the router keeps out as before.
 
 Each pin now takes in, on its own layer, every shape of the exact abstract
-that touches it within 2 um of the edges: touching metal is one net, so
+that touches it, and what touches those: touching metal is one net, so
 this is the pin's own wire. All 835 signal pins of the pipe and 2,437 of
 the ECMP partition's 2,449 were extended so (the other 12 have no wire of
-their own at the edge).
+their own at the edge). A first form stopped the pins at 2 um from the
+edge. On the final ECMP layout, the pin ``res3_dst[42]`` then ended there
+against the cut end of a neighbour's wire, 24 nm beside it, and the check
+found one end-of-line marker::
+
+   fail rules/Lef58EolKeepOut/M4: 1 ...: inst:u_ecmp and net3975 at 242.944 34.212 um
+
+The pins now follow their wire to its real end, up to 21 um in.
 
 Extended pins moved one more thing: the top lays each hop as one fixed M4
 wire from pin to pin, and took its ends from the pin's length, which now
