@@ -120,6 +120,8 @@ module usid_tb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
   logic         irq;
+  logic         scan_en;
+  logic [49:0]  scan_in;
   logic [49:0]  scan_out;
   logic         foreign_wait;
 
@@ -185,8 +187,8 @@ module usid_tb;
     .ahb_hrdata(ahb_hrdata),
     .ahb_hresp(ahb_hresp),
     .irq(irq),
-    .scan_en(1'b0),
-    .scan_in(50'h0),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -326,6 +328,8 @@ module usid_tb;
   bit [3:0] slot_mask;
   int      updates_applied;
   int      protocol_drops;
+  bit      scan_dirty;
+  int      scan_lost;
 
   initial begin
     request_outstanding = 0;
@@ -595,6 +599,11 @@ module usid_tb;
     bit lost;
 
     phase = core_phase(n);
+    // Shift mode leaves the flops with no defined contents, so nothing is
+    // checked from then until the core reset that follows it has taken hold
+    if (scan_dirty && (phase == CORE_RUN || phase == CORE_FALLING)) begin
+      return;
+    end
     all_normal = 1;
     all_reset = 1;
     any_distinct = 0;
@@ -765,7 +774,15 @@ module usid_tb;
     end
 
     if (real_grant) begin
-      written = model.apply_update(request_entry.table_code, request_entry.index, request_entry.data, request_entry.raw);
+      // scan_en holds the macros' chip enables low, so a table write granted
+      // in shift mode is lost. Steps that grant in shift mode keep scan_en
+      // high until every such write has passed its macro.
+      if (scan_en && request_entry.table_code <= TABLE_MEMBER) begin
+        written = 1;
+        scan_lost++;
+      end else begin
+        written = model.apply_update(request_entry.table_code, request_entry.index, request_entry.data, request_entry.raw);
+      end
       model.add_event(CNT_UPDATES, n + 1, n + 20, written ? 1 : 0, 1);
       drops = 0;
       for (int k = 0; k < 4; k++) begin
@@ -803,6 +820,9 @@ module usid_tb;
       hdr_meta[k] = h[k].meta;
     end
     bubble_gnt = real_grant || spurious;
+    if (scan_en) begin
+      scan_in = {18'($urandom()), $urandom()};
+    end
   endfunction
 
   initial begin
@@ -813,6 +833,10 @@ module usid_tb;
       hdr_meta[k] = '0;
     end
     bubble_gnt = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    scan_dirty = 0;
+    scan_lost = 0;
   end
 
   always @(negedge clk_core) begin
@@ -848,6 +872,7 @@ module usid_tb;
 
   always @(posedge rst_core_n) begin
     core_rise_edge = cycle + 1;
+    scan_dirty = 0;
     if (model != null) begin
       model.core_reset();
       model.clear_counters();
@@ -1159,6 +1184,9 @@ module usid_tb;
     if (phase == AHB_HELD) begin
       return 0;
     end
+    if (scan_dirty) begin
+      return 2;
+    end
     if (phase == AHB_FALLING || phase == AHB_RELEASING) begin
       return 2;
     end
@@ -1416,7 +1444,7 @@ module usid_tb;
   typedef enum int {
     S_POWER_UP, S_UPDATE, S_PUSH, S_SETTLE, S_WAIT, S_QUEUE_IDLE, S_AHB, S_POST,
     S_WAIT_POSTED, S_AHB_SETTLE, S_COUNTERS, S_SET, S_CALL, S_POOL_LOCAL, S_POOL_WIDE,
-    S_DELAY_NS, S_CORE_FALL, S_CORE_RISE, S_AHB_FALL, S_AHB_RISE, S_SERVED
+    S_DELAY_NS, S_CORE_FALL, S_CORE_RISE, S_AHB_FALL, S_AHB_RISE, S_SERVED, S_SCAN
   } step_kind_t;
 
   typedef enum int {
@@ -1428,7 +1456,7 @@ module usid_tb;
     CALL_FIND_KEYS, CALL_POOL_STANDARD, CALL_POOL_CLEAR, CALL_POOL_ERRORS, CALL_DIRECTED_NULL,
     CALL_DIRECTED_ACTIONS, CALL_DIRECTED_XCONNECT, CALL_WINDOW_OPEN, CALL_WINDOW_CLOSE,
     CALL_WINDOW_OPEN_GRANT, CALL_WINDOW_CLOSE_GRANT, CALL_WORKLOAD_FIGURES, CALL_UPDATE_FIGURES,
-    CALL_SPURIOUS_CHECK
+    CALL_SPURIOUS_CHECK, CALL_DIRECTED_CRC, CALL_SCAN_CHECK
   } call_t;
 
   typedef struct {
@@ -1664,6 +1692,13 @@ module usid_tb;
         S_AHB_RISE: begin
           mid_cycle_ahb();
           rst_ahb_n = 1'b1;
+        end
+        S_SCAN: begin
+          mid_cycle_core();
+          scan_en = 1'(s.number);
+          if (scan_en) begin
+            scan_dirty = 1;
+          end
         end
         S_SERVED: begin
           // A push and a counter read, back to back, until the push is served
@@ -1962,6 +1997,21 @@ module usid_tb;
     end
   endfunction
 
+  // Keys from tests/cases/crc_targets.hex, each looked up once in every pipe
+  // through local entry 22 (count 3 from MEMBER_A)
+  function automatic void directed_crc();
+    header_t h;
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < crc_target_count; i++) begin
+        h.valid = 1'b1;
+        h.dst = make_dst((i % 2) ? BLOCK_A : BLOCK_B, 16'h010A, 16'($urandom()));
+        h.key = crc_targets[(i + k * crc_target_count / 4) % crc_target_count][219:32];
+        h.meta = 16'(i);
+        directed[k].push_back(h);
+      end
+    end
+  endfunction
+
   int grants_before;
 
   function automatic void do_call(int code);
@@ -1979,6 +2029,7 @@ module usid_tb;
       end
       CALL_DIRECTED_ACTIONS: directed_actions();
       CALL_DIRECTED_XCONNECT: directed_xconnect();
+      CALL_DIRECTED_CRC: directed_crc();
       CALL_WINDOW_OPEN: begin
         grants_before = grants;
         window_start = cycle + 1;
@@ -2018,6 +2069,11 @@ module usid_tb;
         end
         if (requests != grants) begin
           fail($sformatf("%0d requests, %0d grants", requests, grants));
+        end
+      end
+      CALL_SCAN_CHECK: begin
+        if (scan_lost != 5) begin
+          fail($sformatf("bench: %0d table writes granted in shift mode, expected 5", scan_lost));
         end
       end
       CALL_SPURIOUS_CHECK: begin
@@ -2061,8 +2117,90 @@ module usid_tb;
     plan_call(CALL_DIRECTED_XCONNECT);
     plan_set(SET_TRAFFIC, 90);
     plan(S_WAIT, 400);
+    plan_bit_neighbours();
+    plan_member_probes();
+    plan_crc_targets();
     plan_set(SET_TRAFFIC, 0);
     plan_counters_settled();
+  endfunction
+
+  // A centre entry and eight neighbours, each one index bit away, in one
+  // local macro and in one wide macro. A stuck macro address bit makes the
+  // centre share a word with one neighbour, and their contents differ, so
+  // one of the two lookups sees the wrong entry.
+  localparam int LOCAL_CENTRE = 421;
+  localparam int WIDE_CENTRE = 90;
+
+  function automatic logic [43:0] neighbour_word(int index, int n);
+    case (n % 3)
+      0: return action_word(1, 2'd0, 21'(index));
+      1: return action_word(1, 2'd1, 21'(index));
+      default: return action_word(1, 2'd2, xconnect_param(1 + n % 4, MEMBER_A));
+    endcase
+  endfunction
+
+  function automatic void plan_bit_neighbours();
+    int local_index [9];
+    int wide_index [9];
+    for (int n = 0; n < 9; n++) begin
+      local_index[n] = (n == 0) ? LOCAL_CENTRE : LOCAL_CENTRE ^ (1 << (n - 1));
+      wide_index[n] = (n == 0) ? WIDE_CENTRE : WIDE_CENTRE ^ (1 << (n - 1));
+      plan_update(TABLE_LOCAL, 10'(local_index[n]), neighbour_word(local_index[n], n));
+      plan_update(TABLE_WIDE, 10'(wide_index[n]), neighbour_word(wide_index[n], n));
+    end
+    plan_update(TABLE_RANGE, 30, range_word(1, 0, 256, 16'h1100, 16'h11FF));
+    plan_update(TABLE_RANGE, 31, range_word(1, 1, 0, 16'hC000, 16'hC000));
+    plan(S_SETTLE);
+
+    plan_call(CALL_POOL_CLEAR);
+    for (int n = 0; n < 9; n++) begin
+      plan_pool(0, (n % 2) ? BLOCK_A : BLOCK_B, 16'(16'h1100 + local_index[n] - 256));
+      plan_pool(1, (n % 2) ? BLOCK_B : BLOCK_D, 16'hC000, 16'(wide_index[n]));
+    end
+    plan_set(SET_TRAFFIC, 100);
+    plan(S_WAIT, 200);
+  endfunction
+
+  // Eight members, two word addresses in all four quarters, each reached by
+  // a count-1 cross-connect. The first address is written in rising quarter
+  // order and the second in falling order. A macro that takes another
+  // quarter's write then holds the wrong word at one of the two.
+  localparam int PROBE_LOCAL = 800;
+  localparam int PROBE_RANGE = 32;
+  localparam logic [15:0] PROBE_USID = 16'h1200;
+  localparam int PROBE_MEMBERS [8] = '{'h050, 'h150, 'h250, 'h350, 'h3E0, 'h2E0, 'h1E0, 'h0E0};
+
+  function automatic void plan_probe_range();
+    plan_update(TABLE_RANGE, PROBE_RANGE, range_word(1, 0, PROBE_LOCAL, PROBE_USID, PROBE_USID + 16'd7));
+  endfunction
+
+  function automatic void plan_probe_pool();
+    plan_call(CALL_POOL_CLEAR);
+    for (int i = 0; i < 8; i++) begin
+      plan_pool(0, (i % 2) ? BLOCK_A : BLOCK_B, PROBE_USID + 16'(i));
+    end
+  endfunction
+
+  function automatic void plan_member_probes();
+    for (int i = 0; i < 8; i++) begin
+      plan_update(TABLE_MEMBER, 10'(PROBE_MEMBERS[i]), 44'(member_value(PROBE_MEMBERS[i])));
+    end
+    for (int i = 0; i < 8; i++) begin
+      plan_update(TABLE_LOCAL, 10'(PROBE_LOCAL + i), action_word(1, 2'd2, xconnect_param(1, PROBE_MEMBERS[i])));
+    end
+    plan_probe_range();
+    plan(S_SETTLE);
+    plan_probe_pool();
+    plan_set(SET_TRAFFIC, 100);
+    plan(S_WAIT, 80);
+  endfunction
+
+  // Keys solved for hashes next to a member boundary of count 3, so that
+  // one wrong hash bit, or one stuck key bit, moves the member
+  function automatic void plan_crc_targets();
+    plan_set(SET_TRAFFIC, 20);
+    plan_call(CALL_DIRECTED_CRC);
+    plan(S_WAIT, crc_target_count + 40);
   endfunction
 
   function automatic void plan_updates();
@@ -2340,8 +2478,43 @@ module usid_tb;
     plan_blocks();
     plan(S_SETTLE);
     plan(S_WAIT, 200);
+    plan_counters_settled();
+    plan_scan_shift();
     plan_set(SET_TRAFFIC, 0);
     plan_counters_settled();
+  endfunction
+
+  // Shift mode in mid-traffic, with new words for the member probes in all
+  // four quarters and a new action word granted while scan_en is high. All
+  // of them must be lost, and the core reset that follows the shift must
+  // leave every old word in place.
+  function automatic void plan_scan_shift();
+    int member;
+    plan_member_probes();
+    plan_set(SET_HOLD, 1);
+    for (int q = 0; q < 4; q++) begin
+      member = PROBE_MEMBERS[(q % 2) ? 7 - q : q];
+      plan_update(TABLE_MEMBER, 10'(member), 44'(member_value(member ^ 'h155)));
+    end
+    plan_update(TABLE_LOCAL, 10'(PROBE_LOCAL + 2), action_word(1, 2'd1, 21'h00CAFE));
+    plan(S_WAIT, 30);
+    plan(S_SCAN, 1);
+    plan_set(SET_HOLD, 0);
+    plan(S_SETTLE);
+    plan(S_SCAN, 0);
+    plan(S_WAIT, 3);
+    plan(S_CORE_FALL);
+    plan(S_DELAY_NS, 40);
+    plan(S_CORE_RISE);
+    plan_update_served(TABLE_LOCAL, 7);
+    plan_blocks();
+    plan_ranges();
+    plan_probe_range();
+    plan(S_SETTLE);
+    plan_probe_pool();
+    plan_set(SET_TRAFFIC, 100);
+    plan(S_WAIT, 120);
+    plan_call(CALL_SCAN_CHECK);
   endfunction
 
   // Every range index, alone and nested, and every block index
@@ -2358,6 +2531,29 @@ module usid_tb;
     bases = '{0, 1021, 40, 1023, 1022};
     plan_single_ranges(16'h2000, 0, bases);
     plan_single_ranges(16'hDFFC, 1, bases);
+
+    // Every range moved to the next base under full traffic, the wide ones
+    // made local. The header just ahead of a slot reads the range's base and
+    // kind in S4 in the cycle in which the range is written, and must still
+    // get the old ones.
+    for (int r = 0; r < NUM_RANGES; r++) begin
+      plan_update(TABLE_RANGE, 10'(r),
+                  range_word(1, 0, bases[(3 * r + 3) % 5], 16'(16'hDFFC - 4 * r), 16'(16'hDFFF - 4 * r)));
+    end
+    plan(S_SETTLE);
+    plan(S_WAIT, 60);
+
+    // Updates of the other tables with the index of a live range
+    for (int r = 0; r < NUM_RANGES; r++) begin
+      case (r % 4)
+        0: plan_update(TABLE_LOCAL, 10'(512 + r), action_word(1, 2'd1, 21'(16'h5000 + r)));
+        1: plan_update(TABLE_WIDE, 10'(448 + r), action_word(1, 2'd0, 21'(16'h5000 + r)));
+        2: plan_update(TABLE_MEMBER, 10'(r), 44'(member_value(r)));
+        default: plan_update(TABLE_BLOCK, 10'(r), block_word(1, BLOCK_D));
+      endcase
+    end
+    plan(S_SETTLE);
+    plan(S_WAIT, 200);
 
     // Nested ranges. Range r covers 0x3000 to 0x3000 + r, so micro-SID
     // 0x3000 + j is in ranges j and up and range j must win. Its base puts
@@ -2565,6 +2761,8 @@ module usid_tb;
   logic [271:0] crc_cases [0:15];
   logic [135:0] action_cases [0:23];
   logic [135:0] member_cases [0:23];
+  logic [223:0] crc_targets [0:1023];
+  int           crc_target_count;
 
   function automatic void check_vectors();
     logic [187:0] key;
@@ -2581,6 +2779,23 @@ module usid_tb;
     $readmemh("tests/cases/crc32.hex", crc_cases);
     $readmemh("tests/cases/secded_action.hex", action_cases);
     $readmemh("tests/cases/secded_member.hex", member_cases);
+    for (int i = 0; i < 1024; i++) begin
+      crc_targets[i] = '1;
+    end
+    $readmemh("tests/cases/crc_targets.hex", crc_targets);
+    crc_target_count = 0;
+    while (crc_target_count < 1024 && crc_targets[crc_target_count][223:220] == 4'h0) begin
+      crc_target_count++;
+    end
+    if (crc_target_count < 64) begin
+      fail($sformatf("only %0d keys read from crc_targets.hex", crc_target_count));
+    end
+    for (int i = 0; i < crc_target_count; i++) begin
+      if (crc32_key(crc_targets[i][219:32]) !== crc_targets[i][31:0]) begin
+        fail($sformatf("model CRC of target key %0d: %h, file %h", i, crc32_key(crc_targets[i][219:32]),
+                       crc_targets[i][31:0]));
+      end
+    end
     for (int i = 0; i < 16; i++) begin
       key = crc_cases[i][267:80];
       crc = crc_cases[i][79:48];
