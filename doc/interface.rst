@@ -249,6 +249,9 @@ come out in header order, one per cycle, with no back-pressure.
      - no result; ``resk_valid`` low
    * - header in flight when the core reset takes effect
      - its result is lost
+   * - update popped from the queue that the core reset catches before it
+       reaches its table (waiting for its grant or on the update bus)
+     - lost in every copy; the table keeps its old entry
 
 Update slot handshake
 ---------------------

@@ -479,10 +479,14 @@ flops stay out of the scan chains.
      - The AND of both resets is synchronized into each domain and clears
        both pointers and both synchronizer chains. The sequencer pops
        nothing while its half is held. The core half is released first and
-       the AHB half only once it has seen the core half released. An entry
-       that the sequencer had already popped is still written; entries in
-       the queue are discarded, including any push that completed in the
-       last three ``clk_ahb`` cycles before the refusal began.
+       the AHB half only once it has seen the core half released. Entries
+       in the queue are discarded, including any push that completed in
+       the last three ``clk_ahb`` cycles before the refusal began. An entry
+       that the sequencer had already popped is still written under an AHB
+       reset alone. If the core logic enters reset before such an entry
+       has reached its table, while it waits for its grant or rides the
+       update bus, it is lost in every copy and the table keeps its old
+       contents, so software pushes it again.
 
 Scan
 ~~~~
@@ -654,3 +658,36 @@ self-checking testbench (tb/) drives the block's ports and compares each
 result, the counters, ``irq`` and the AHB responses with the model. The run
 named workload holds all four pipes at one header per cycle and reports
 the lookup rate and the latency.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0b5fe38, the last change to rtl/. No run of
+the first full pass to GDS called for an RTL change: every fix was in the
+constraints, the floorplan, the power grid or the layout scripts (runs 010
+to 025). After freeze, an RTL change needs a reason from a report, a
+review or a failing test, and its run record gives it.
+
+.. list-table:: Levels at freeze
+   :header-rows: 1
+
+   * - Level
+     - Cells after synthesis
+     - Cells after routing
+     - Die, um
+   * - ``usid_pipe`` (four placed)
+     - 11,691
+     - 16,323
+     - 167.184 x 54.000
+   * - ``usid_ecmp``
+     - 13,199
+     - 18,639
+     - 66.528 x 233.280
+   * - ``usid_top``, own logic
+     - 3,494
+     - 8,337
+     - 247.968 x 247.590
+
+Cells after routing leave out fillers, taps and macros. The block holds
+63,457 cells after synthesis and 92,268 after routing, against the
+estimate of about 112,000; nothing was added to reach a size.
