@@ -330,6 +330,9 @@ module usid_tb;
   int      protocol_drops;
   bit      scan_dirty;
   int      scan_lost;
+  int      catch_offset;
+  bit      catch_grant;
+  int      caught_grants;
 
   initial begin
     request_outstanding = 0;
@@ -350,6 +353,9 @@ module usid_tb;
     slot_mask = 4'b0000;
     updates_applied = 0;
     protocol_drops = 0;
+    catch_offset = -1;
+    catch_grant = 0;
+    caught_grants = 0;
   end
 
   function automatic int recent_requests();
@@ -777,21 +783,29 @@ module usid_tb;
       // scan_en holds the macros' chip enables low, so a table write granted
       // in shift mode is lost. Steps that grant in shift mode keep scan_en
       // high until every such write has passed its macro.
-      if (scan_en && request_entry.table_code <= TABLE_MEMBER) begin
-        written = 1;
-        scan_lost++;
+      // A command granted after rst_core_n has fallen is caught by the core
+      // reset before it reaches its table, so the model keeps the old entry
+      // and counts nothing for it.
+      if (catch_grant) begin
+        catch_grant = 0;
+        caught_grants++;
       end else begin
-        written = model.apply_update(request_entry.table_code, request_entry.index, request_entry.data, request_entry.raw);
-      end
-      model.add_event(CNT_UPDATES, n + 1, n + 20, written ? 1 : 0, 1);
-      drops = 0;
-      for (int k = 0; k < 4; k++) begin
-        if (h[k].valid) begin
-          drops++;
+        if (scan_en && request_entry.table_code <= TABLE_MEMBER) begin
+          written = 1;
+          scan_lost++;
+        end else begin
+          written = model.apply_update(request_entry.table_code, request_entry.index, request_entry.data, request_entry.raw);
         end
+        model.add_event(CNT_UPDATES, n + 1, n + 20, written ? 1 : 0, 1);
+        drops = 0;
+        for (int k = 0; k < 4; k++) begin
+          if (h[k].valid) begin
+            drops++;
+          end
+        end
+        model.add_event(CNT_PROTOCOL, n + EVENT_FIRST, n + EVENT_LAST, drops, drops);
+        protocol_drops += drops;
       end
-      model.add_event(CNT_PROTOCOL, n + EVENT_FIRST, n + EVENT_LAST, drops, drops);
-      protocol_drops += drops;
       updates_applied++;
       request_outstanding = 0;
       grant_due = -1;
@@ -863,8 +877,14 @@ module usid_tb;
     refuse_seen = 0;
     refuse_over = 0;
     queue_model.delete();
-    request_outstanding = 0;
-    grant_due = -1;
+    if (catch_offset >= 0 && request_outstanding) begin
+      catch_grant = 1;
+      grant_due = core_fall_edge + catch_offset;
+    end else begin
+      request_outstanding = 0;
+      grant_due = -1;
+    end
+    catch_offset = -1;
     if (model != null) begin
       model.flag_reset(cycle, cycle + RESET_EDGE_LAST + 1);
     end
@@ -1444,7 +1464,7 @@ module usid_tb;
   typedef enum int {
     S_POWER_UP, S_UPDATE, S_PUSH, S_SETTLE, S_WAIT, S_QUEUE_IDLE, S_AHB, S_POST,
     S_WAIT_POSTED, S_AHB_SETTLE, S_COUNTERS, S_SET, S_CALL, S_POOL_LOCAL, S_POOL_WIDE,
-    S_DELAY_NS, S_CORE_FALL, S_CORE_RISE, S_AHB_FALL, S_AHB_RISE, S_SERVED, S_SCAN
+    S_DELAY_NS, S_CORE_FALL, S_CORE_RISE, S_AHB_FALL, S_AHB_RISE, S_SERVED, S_SCAN, S_CATCH
   } step_kind_t;
 
   typedef enum int {
@@ -1456,7 +1476,7 @@ module usid_tb;
     CALL_FIND_KEYS, CALL_POOL_STANDARD, CALL_POOL_CLEAR, CALL_POOL_ERRORS, CALL_DIRECTED_NULL,
     CALL_DIRECTED_ACTIONS, CALL_DIRECTED_XCONNECT, CALL_WINDOW_OPEN, CALL_WINDOW_CLOSE,
     CALL_WINDOW_OPEN_GRANT, CALL_WINDOW_CLOSE_GRANT, CALL_WORKLOAD_FIGURES, CALL_UPDATE_FIGURES,
-    CALL_SPURIOUS_CHECK, CALL_DIRECTED_CRC, CALL_SCAN_CHECK
+    CALL_SPURIOUS_CHECK, CALL_DIRECTED_CRC, CALL_SCAN_CHECK, CALL_DIRECTED_PROBES, CALL_CATCH_CHECK
   } call_t;
 
   typedef struct {
@@ -1684,6 +1704,17 @@ module usid_tb;
         S_CORE_RISE: begin
           mid_cycle_core();
           rst_core_n = 1'b1;
+        end
+        S_CATCH: begin
+          // The parser holds the grant of the request it has seen and gives
+          // it s.number cycles after the pin falls
+          while (!request_outstanding) begin
+            @(negedge clk_core);
+          end
+          mid_cycle_core();
+          catch_offset = s.number;
+          gnt_hold = 0;
+          rst_core_n = 1'b0;
         end
         S_AHB_FALL: begin
           mid_cycle_ahb();
@@ -2076,6 +2107,12 @@ module usid_tb;
           fail($sformatf("bench: %0d table writes granted in shift mode, expected 5", scan_lost));
         end
       end
+      CALL_DIRECTED_PROBES: directed_probes();
+      CALL_CATCH_CHECK: begin
+        if (caught_grants != 3) begin
+          fail($sformatf("bench: %0d grants caught by a core reset, expected 3", caught_grants));
+        end
+      end
       CALL_SPURIOUS_CHECK: begin
         if (spurious_grants < 8) begin
           fail($sformatf("bench: only %0d grants without a request were made", spurious_grants));
@@ -2178,6 +2215,16 @@ module usid_tb;
     plan_call(CALL_POOL_CLEAR);
     for (int i = 0; i < 8; i++) begin
       plan_pool(0, (i % 2) ? BLOCK_A : BLOCK_B, PROBE_USID + 16'(i));
+    end
+  endfunction
+
+  // Every probe header once in every pipe
+  function automatic void directed_probes();
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        add_directed(k, make_dst((i % 2) ? BLOCK_A : BLOCK_B, PROBE_USID + 16'(i), 16'h0),
+                     16'(16'hC000 + 16 * k + i));
+      end
     end
   endfunction
 
@@ -2480,8 +2527,40 @@ module usid_tb;
     plan(S_WAIT, 200);
     plan_counters_settled();
     plan_scan_shift();
+    plan_caught_updates();
     plan_set(SET_TRAFFIC, 0);
     plan_counters_settled();
+  endfunction
+
+  // Commands that the core reset catches after their pop. The pipes and the
+  // ECMP clear on edge 15 after the pin falls, the sequencer on edge 14. A
+  // member write granted 7 cycles after the fall is then in stage 3 of the
+  // ECMP's write line, and an action write granted 9 cycles after it in the
+  // pipes' shift stage. Both are granted before edge 12 and reach their
+  // macros after edge 15. A grant 16 cycles after the fall finds the core
+  // in reset and must be ignored.
+  function automatic void plan_caught_updates();
+    plan_caught(TABLE_MEMBER, 10'(PROBE_MEMBERS[5]), 44'(member_value(PROBE_MEMBERS[5] ^ 'h2AA)), 7);
+    plan_caught(TABLE_LOCAL, 10'(PROBE_LOCAL + 6), action_word(1, 2'd1, 21'h00F00D), 9);
+    plan_caught(TABLE_MEMBER, 10'(PROBE_MEMBERS[3]), 44'(member_value(PROBE_MEMBERS[3] ^ 'h0F0)), 16);
+    plan_call(CALL_CATCH_CHECK);
+  endfunction
+
+  function automatic void plan_caught(logic [2:0] table_code, logic [9:0] index, logic [43:0] data, int grant_offset);
+    plan(S_SETTLE);
+    plan_set(SET_HOLD, 1);
+    plan_update(table_code, index, data);
+    plan(S_CATCH, grant_offset);
+    plan(S_DELAY_NS, 40);
+    plan(S_CORE_RISE);
+    plan_update_served(TABLE_LOCAL, 7);
+    plan_blocks();
+    plan_ranges();
+    plan_probe_range();
+    plan(S_SETTLE);
+    plan_probe_pool();
+    plan_call(CALL_DIRECTED_PROBES);
+    plan(S_WAIT, 60);
   endfunction
 
   // Shift mode in mid-traffic, with new words for the member probes in all
