@@ -1,5 +1,6 @@
-# Yellowwood-USID partitions: synthesis to placement, equivalence and early
-# sign-off. The tools behind each step are listed in tools/README.rst.
+# Yellowwood-USID: each partition from synthesis to GDS with its views, the
+# top on the partitions' views, sign-off, and the project's own checks. The
+# tools behind each step are listed in tools/README.rst.
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build

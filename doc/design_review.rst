@@ -64,9 +64,9 @@ stays open until that test or run exists and passes.
      - Budgets count from the mean clock arrival, the top's registers are
        balanced to the partitions' insertion delay, and the result path is
        split 160, 10, 120 and 60 ps.
-     - the partitions' sign-off runs (runs 014 and 015) and the flat timing
-       run (run 023: result path +124.0 ps setup at SS); the top's whole
-       sign-off run is still open
+     - the partitions' sign-off runs with the result-path budgets (runs
+       014, 015 and 025), the top's whole sign-off run (run 026) and the
+       flat timing run (run 027)
    * - R7
      - Counting only cells over the area beside the macros, the ECMP
        outline reaches 24 to 33%, not 52%, and the floorplan check fails.
@@ -118,5 +118,5 @@ stays open until that test or run exists and passes.
        budgets on every hop port.
      - the partitions' constraints carry the minimum delays, their routed
        means are 8.8 ps apart at SS (Partition floorplans, section Clock
-       tree), and the flat timing run passes hold at FF (run 023: hops
-       +62.6 and +69.2 ps)
+       tree), and the flat timing runs pass hold at FF on both hops (runs
+       023 and 027)

@@ -514,7 +514,12 @@ enable low and turns every clock gate on through its SE pin.
      - ``scan_in[49:46]``
 
 In shift mode both clocks run at 100 MHz and ``scan_en`` is 1 by case
-analysis.
+analysis. Shifting leaves every flop of both domains with arbitrary
+contents, and the outputs, including ``bubble_req``, ``irq`` and the AHB
+responses, mean nothing while ``scan_en`` is 1. Both resets must therefore
+be applied after shift mode before the block is used again. The macros
+keep their contents through shift mode and both resets, since their chip
+enables are held low.
 
 Floorplan
 ---------
@@ -665,7 +670,7 @@ RTL freeze
 The RTL is frozen at commit 0b5fe38, the last change to rtl/. No run of
 the first full pass to GDS called for an RTL change: every fix was in the
 constraints, the floorplan, the power grid or the layout scripts (runs 010
-to 025). After freeze, an RTL change needs a reason from a report, a
+to 027). After freeze, an RTL change needs a reason from a report, a
 review or a failing test, and its run record gives it.
 
 .. list-table:: Levels at freeze
@@ -685,9 +690,9 @@ review or a failing test, and its run record gives it.
      - 66.528 x 233.280
    * - ``usid_top``, own logic
      - 3,494
-     - 8,337
+     - 8,185
      - 247.968 x 247.590
 
 Cells after routing leave out fillers, taps and macros. The block holds
-63,457 cells after synthesis and 92,268 after routing, against the
+63,457 cells after synthesis and 92,116 after routing, against the
 estimate of about 112,000; nothing was added to reach a size.
