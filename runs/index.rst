@@ -149,3 +149,63 @@ a record beside this table.
      - 48, then 1 to 12
      - 
      - 021-top-route
+   * - 022
+     - usid_top
+     - sign-off
+     - +16.5
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 248 router markers at pipe pins
+     - 
+     - 022-top-signoff
+   * - 023
+     - all, flat
+     - flat timing
+     - +8.3
+     - 0
+     - +5.1 (FF)
+     - 
+     - 
+     - 
+     - 023-flat-timing
+   * - 024
+     - usid_top
+     - grid and abstract trials
+     - 
+     - 
+     - 
+     - 0
+     - 248, then 0
+     - 
+     - 024-top-grid-and-abstract
+   * - 025
+     - both partitions
+     - sign-off, recorded
+     - pipe +0.9, ECMP +21.4
+     - 0
+     - pipe +5.0, ECMP +10.1 (FF)
+     - 0
+     - 0
+     - 
+     - 025-partition-signoff
+   * - 026
+     - usid_top
+     - sign-off, recorded
+     - +20.6
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 
+     - 026-top-signoff
+   * - 027
+     - all, flat
+     - flat timing
+     - +30.5
+     - 0
+     - +5.0 (FF)
+     - 
+     - 
+     - 
+     - 027-flat-timing
