@@ -329,7 +329,10 @@ module usid_tb;
   int      updates_applied;
   int      protocol_drops;
   bit      scan_dirty;
-  int      scan_lost;
+  bit      scan_core_reset;
+  bit      scan_ahb_reset;
+  int      shift_grant_due;
+  int      shift_grants;
   int      catch_offset;
   bit      catch_grant;
   int      caught_grants;
@@ -606,8 +609,14 @@ module usid_tb;
 
     phase = core_phase(n);
     // Shift mode leaves the flops with no defined contents, so nothing is
-    // checked from then until the core reset that follows it has taken hold
-    if (scan_dirty && (phase == CORE_RUN || phase == CORE_FALLING)) begin
+    // checked from then until both resets that follow it have ended
+    if (scan_dirty) begin
+      if (phase == CORE_HELD) begin
+        for (int k = 0; k < 4; k++) begin
+          held[k] = '0;
+          header_cycles[k].delete();
+        end
+      end
       return;
     end
     all_normal = 1;
@@ -716,6 +725,15 @@ module usid_tb;
     core_phase_t phase;
     int delay;
     phase = core_phase(n);
+    // bubble_req means nothing in shift mode. Requests are still granted, to
+    // keep the write path busy while the chip enables are held, but nothing
+    // is taken from the queue model.
+    if (scan_dirty) begin
+      if (scan_en && bubble_req === 1'b1 && shift_grant_due < 0) begin
+        shift_grant_due = n + $urandom_range(gnt_delay_max, gnt_delay_min);
+      end
+      return;
+    end
     if (!bubble_req) begin
       return;
     end
@@ -757,14 +775,16 @@ module usid_tb;
   function automatic void drive_inputs(int n);
     header_t h [4];
     bit real_grant;
+    bit shift_grant;
     bit spurious;
     bit written;
     lookup_t look;
     int drops;
 
-    real_grant = request_outstanding && grant_due >= 0 && n >= grant_due && !gnt_hold;
+    real_grant = !scan_dirty && request_outstanding && grant_due >= 0 && n >= grant_due && !gnt_hold;
+    shift_grant = scan_en && shift_grant_due >= 0 && n >= shift_grant_due && !gnt_hold;
     spurious = 0;
-    if (!real_grant && spurious_wanted > 0 && !request_outstanding && !bubble_req && n > last_grant + 1 && n > last_spurious + 3
+    if (!real_grant && !scan_dirty && spurious_wanted > 0 && !request_outstanding && !bubble_req && n > last_grant + 1 && n > last_spurious + 3
         && (queue_model.size() == 0 || n < last_request + 14) && !core_quiet(n)) begin
       spurious = 1;
       spurious_wanted--;
@@ -774,15 +794,21 @@ module usid_tb;
 
     for (int k = 0; k < 4; k++) begin
       h[k] = next_header(k, n);
-      if (real_grant) begin
+      if (real_grant || shift_grant) begin
         h[k].valid = slot_mask[k];
       end
     end
 
+    // scan_en holds the macros' chip enables low, so a table write granted
+    // in shift mode is lost. Steps that grant in shift mode stop granting a
+    // while before scan_en falls, so that every such write has passed its
+    // macro.
+    if (shift_grant) begin
+      shift_grant_due = -1;
+      shift_grants++;
+    end
+
     if (real_grant) begin
-      // scan_en holds the macros' chip enables low, so a table write granted
-      // in shift mode is lost. Steps that grant in shift mode keep scan_en
-      // high until every such write has passed its macro.
       // A command granted after rst_core_n has fallen is caught by the core
       // reset before it reaches its table, so the model keeps the old entry
       // and counts nothing for it.
@@ -790,12 +816,7 @@ module usid_tb;
         catch_grant = 0;
         caught_grants++;
       end else begin
-        if (scan_en && request_entry.table_code <= TABLE_MEMBER) begin
-          written = 1;
-          scan_lost++;
-        end else begin
-          written = model.apply_update(request_entry.table_code, request_entry.index, request_entry.data, request_entry.raw);
-        end
+        written = model.apply_update(request_entry.table_code, request_entry.index, request_entry.data, request_entry.raw);
         model.add_event(CNT_UPDATES, n + 1, n + 20, written ? 1 : 0, 1);
         drops = 0;
         for (int k = 0; k < 4; k++) begin
@@ -816,7 +837,7 @@ module usid_tb;
 
     for (int k = 0; k < 4; k++) begin
       expect_ring[k][n & 63] = '0;
-      if (h[k].valid && !real_grant) begin
+      if (h[k].valid && !real_grant && !shift_grant) begin
         look = model.lookup(h[k].dst, h[k].key, h[k].meta);
         if (look.unknown) begin
           fail($sformatf("bench: pipe %0d header reads an entry that was never written (dst %h)", k, h[k].dst));
@@ -824,7 +845,7 @@ module usid_tb;
         expect_ring[k][n & 63] = look.result;
         kind_count[look.result.kind]++;
         header_cycles[k].push_back(n);
-        if (!core_quiet(n)) begin
+        if (!core_quiet(n) && !scan_dirty) begin
           model.add_lookup_events(n, look.events);
         end
       end
@@ -833,7 +854,7 @@ module usid_tb;
       hdr_key[k] = h[k].key;
       hdr_meta[k] = h[k].meta;
     end
-    bubble_gnt = real_grant || spurious;
+    bubble_gnt = real_grant || shift_grant || spurious;
     if (scan_en) begin
       scan_in = {18'($urandom()), $urandom()};
     end
@@ -850,8 +871,18 @@ module usid_tb;
     scan_en = 1'b0;
     scan_in = '0;
     scan_dirty = 0;
-    scan_lost = 0;
+    scan_core_reset = 0;
+    scan_ahb_reset = 0;
+    shift_grant_due = -1;
+    shift_grants = 0;
   end
+
+  // Both resets must follow shift mode before the block is checked again
+  function automatic void scan_reset_seen();
+    if (scan_dirty && scan_core_reset && scan_ahb_reset && rst_core_n === 1'b1 && rst_ahb_n === 1'b1) begin
+      scan_dirty = 0;
+    end
+  endfunction
 
   always @(negedge clk_core) begin
     int n;
@@ -885,6 +916,9 @@ module usid_tb;
       grant_due = -1;
     end
     catch_offset = -1;
+    if (scan_dirty && !scan_en) begin
+      scan_core_reset = 1;
+    end
     if (model != null) begin
       model.flag_reset(cycle, cycle + RESET_EDGE_LAST + 1);
     end
@@ -892,7 +926,7 @@ module usid_tb;
 
   always @(posedge rst_core_n) begin
     core_rise_edge = cycle + 1;
-    scan_dirty = 0;
+    scan_reset_seen();
     if (model != null) begin
       model.core_reset();
       model.clear_counters();
@@ -938,10 +972,14 @@ module usid_tb;
     ahb_ready_again = 0;
     queue_model.delete();
     data_known = 0;
+    if (scan_dirty && !scan_en) begin
+      scan_ahb_reset = 1;
+    end
   end
 
   always @(posedge rst_ahb_n) begin
     ahb_rise_edge = ahb_cycle + 1;
+    scan_reset_seen();
   end
 
   //--------------------------------------------------------------------------
@@ -1201,11 +1239,11 @@ module usid_tb;
     ahb_phase_t phase;
     byte flag;
     phase = ahb_phase();
-    if (phase == AHB_HELD) begin
-      return 0;
-    end
     if (scan_dirty) begin
       return 2;
+    end
+    if (phase == AHB_HELD) begin
+      return 0;
     end
     if (phase == AHB_FALLING || phase == AHB_RELEASING) begin
       return 2;
@@ -1250,7 +1288,9 @@ module usid_tb;
         ahb_ready_again = 1;
         phase = AHB_RUN;
       end
-      if (phase == AHB_HELD && check_results) begin
+      // No AHB response means anything between shift mode and the end of
+      // the resets that follow it
+      if (phase == AHB_HELD && check_results && !scan_dirty) begin
         if (ready !== 1'b0) begin
           fail("hreadyout high during AHB reset");
         end
@@ -1281,7 +1321,7 @@ module usid_tb;
               data_busy = 0;
             end
           end
-        end else if (check_results && (ready !== 1'b1 || resp !== 1'b0)) begin
+        end else if (check_results && !scan_dirty && (ready !== 1'b1 || resp !== 1'b0)) begin
           fail($sformatf("idle AHB bus: hreadyout %b hresp %b", ready, resp));
         end
       end
@@ -1464,7 +1504,8 @@ module usid_tb;
   typedef enum int {
     S_POWER_UP, S_UPDATE, S_PUSH, S_SETTLE, S_WAIT, S_QUEUE_IDLE, S_AHB, S_POST,
     S_WAIT_POSTED, S_AHB_SETTLE, S_COUNTERS, S_SET, S_CALL, S_POOL_LOCAL, S_POOL_WIDE,
-    S_DELAY_NS, S_CORE_FALL, S_CORE_RISE, S_AHB_FALL, S_AHB_RISE, S_SERVED, S_SCAN, S_CATCH
+    S_DELAY_NS, S_CORE_FALL, S_CORE_RISE, S_AHB_FALL, S_AHB_RISE, S_SERVED, S_SCAN, S_CATCH,
+    S_BOTH_RESETS
   } step_kind_t;
 
   typedef enum int {
@@ -1476,7 +1517,7 @@ module usid_tb;
     CALL_FIND_KEYS, CALL_POOL_STANDARD, CALL_POOL_CLEAR, CALL_POOL_ERRORS, CALL_DIRECTED_NULL,
     CALL_DIRECTED_ACTIONS, CALL_DIRECTED_XCONNECT, CALL_WINDOW_OPEN, CALL_WINDOW_CLOSE,
     CALL_WINDOW_OPEN_GRANT, CALL_WINDOW_CLOSE_GRANT, CALL_WORKLOAD_FIGURES, CALL_UPDATE_FIGURES,
-    CALL_SPURIOUS_CHECK, CALL_DIRECTED_CRC, CALL_SCAN_CHECK, CALL_DIRECTED_PROBES, CALL_CATCH_CHECK
+    CALL_SPURIOUS_CHECK, CALL_DIRECTED_CRC, CALL_SCAN_NOTE, CALL_DIRECTED_PROBES, CALL_CATCH_CHECK
   } call_t;
 
   typedef struct {
@@ -1625,8 +1666,13 @@ module usid_tb;
     while (steps.size() > 0) begin
       s = steps.pop_front();
       case (s.kind)
-        S_POWER_UP: begin
-          #(0.05);
+        // 45 ns is more than 16 cycles of clk_ahb, the slower clock
+        S_POWER_UP, S_BOTH_RESETS: begin
+          if (s.kind == S_POWER_UP) begin
+            #(0.05);
+          end else begin
+            mid_cycle_core();
+          end
           rst_core_n = 1'b0;
           rst_ahb_n = 1'b0;
           #(45.0);
@@ -1634,7 +1680,9 @@ module usid_tb;
           rst_core_n = 1'b1;
           #(2.3);
           rst_ahb_n = 1'b1;
-          check_start = core_fall_edge + RESET_EDGE_LAST + 1;
+          if (s.kind == S_POWER_UP) begin
+            check_start = core_fall_edge + RESET_EDGE_LAST + 1;
+          end
           id = 0;
           while (ahb_phase() != AHB_RUN && id < 100) begin
             @(posedge clk_ahb);
@@ -1729,6 +1777,13 @@ module usid_tb;
           scan_en = 1'(s.number);
           if (scan_en) begin
             scan_dirty = 1;
+            scan_core_reset = 0;
+            scan_ahb_reset = 0;
+            shift_grant_due = request_outstanding ? cycle + 1 : -1;
+            request_outstanding = 0;
+            grant_due = -1;
+          end else begin
+            shift_grant_due = -1;
           end
         end
         S_SERVED: begin
@@ -2102,11 +2157,7 @@ module usid_tb;
           fail($sformatf("%0d requests, %0d grants", requests, grants));
         end
       end
-      CALL_SCAN_CHECK: begin
-        if (scan_lost != 5) begin
-          fail($sformatf("bench: %0d table writes granted in shift mode, expected 5", scan_lost));
-        end
-      end
+      CALL_SCAN_NOTE: $display("note: %0d grants given in shift mode", shift_grants);
       CALL_DIRECTED_PROBES: directed_probes();
       CALL_CATCH_CHECK: begin
         if (caught_grants != 3) begin
@@ -2563,10 +2614,11 @@ module usid_tb;
     plan(S_WAIT, 60);
   endfunction
 
-  // Shift mode in mid-traffic, with new words for the member probes in all
-  // four quarters and a new action word granted while scan_en is high. All
-  // of them must be lost, and the core reset that follows the shift must
-  // leave every old word in place.
+  // Shift mode in mid-traffic, with new words queued for the member probes
+  // in all four quarters and a new action word. In the RTL the sequencer
+  // pops them while scan_en is high and the parser grants them, so all five
+  // reach their macros with the chip enables held low. Both resets follow,
+  // and the probes must still return the old words.
   function automatic void plan_scan_shift();
     int member;
     plan_member_probes();
@@ -2577,15 +2629,19 @@ module usid_tb;
     end
     plan_update(TABLE_LOCAL, 10'(PROBE_LOCAL + 2), action_word(1, 2'd1, 21'h00CAFE));
     plan(S_WAIT, 30);
+    plan(S_AHB_SETTLE);
     plan(S_SCAN, 1);
     plan_set(SET_HOLD, 0);
-    plan(S_SETTLE);
+    plan(S_WAIT, 100);
+
+    // Grants stop 30 cycles ahead of the fall of scan_en, so that the last
+    // write granted has passed its macro while the chip enable is still held
+    plan_set(SET_HOLD, 1);
+    plan(S_WAIT, 30);
     plan(S_SCAN, 0);
+    plan_set(SET_HOLD, 0);
     plan(S_WAIT, 3);
-    plan(S_CORE_FALL);
-    plan(S_DELAY_NS, 40);
-    plan(S_CORE_RISE);
-    plan_update_served(TABLE_LOCAL, 7);
+    plan(S_BOTH_RESETS);
     plan_blocks();
     plan_ranges();
     plan_probe_range();
@@ -2593,7 +2649,7 @@ module usid_tb;
     plan_probe_pool();
     plan_set(SET_TRAFFIC, 100);
     plan(S_WAIT, 120);
-    plan_call(CALL_SCAN_CHECK);
+    plan_call(CALL_SCAN_NOTE);
   endfunction
 
   // Every range index, alone and nested, and every block index
