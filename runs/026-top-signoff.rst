@@ -1,7 +1,7 @@
 026 Sign-off of the top on the final partitions
 ================================================
 
-Run: ``signoff run signoff/usid_top.toml --record``, whole, on the top
+Run: ``signoff run signoff/usid_top.toml --record``, whole, twice, on the top
 built from the partitions of run 025 with the abstracts of run 024, the
 30 um bump array and the M7 pair over the pipes. The partitions' own whole
 runs had passed, so the pending list was empty.
@@ -62,3 +62,18 @@ handshake checks fired. The specification now says that both resets must
 follow shift mode and that the outputs mean nothing during it (section
 Scan), and the step applies both resets and checks nothing until they
 have been released.
+
+The second whole run, on the same layout with the changed testbench and an
+empty pending list, passed every check::
+
+   PASS  gatesim      18 of 18 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       2 of 2 items passed
+   SIGNOFF PASS usid_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those of the table above, and runs/signoff.csv holds them.
+The partitions' whole runs (run 025) ran on the testbench before its new
+steps; on the final testbench their bench, coverage, mutants and gatesim
+checks were run again on their own and pass, with one mutant of the ECMP
+draw left that no legal reset can show (testbench notes).
