@@ -1,7 +1,7 @@
 023 Flat timing of the block
 ============================
 
-Run: ``make flat-timing``, one laypnr session per corner, each timing both
+Run: ``make flat-timing``, one timing session per corner, each timing both
 modes. The session reads the top's final netlist and the routed netlists
 of both partitions, links them into one hierarchy, and reads the top's
 parasitics and each partition copy's with ``read_spef -path``. The
