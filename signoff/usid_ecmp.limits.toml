@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_256x32 = 2.0 }
+
+# Outline at RTL freeze: 52% starting utilization, 66.528 x 233.280 um
+[[goal]]
+figure = "die_area_um2"
+max = 15520

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_256x34 = 2.0 }
+
+# Outline at RTL freeze: 54% starting utilization, 167.184 x 54.000 um
+[[goal]]
+figure = "die_area_um2"
+max = 9028

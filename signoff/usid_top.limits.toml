@@ -89,3 +89,8 @@ max = 16
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+# Outline at RTL freeze: the partitions and channels, 247.968 x 247.590 um
+[[goal]]
+figure = "die_area_um2"
+max = 61395
