@@ -42,12 +42,128 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -global_routing
 
+# Hold padding on port inputs. Hold repair pads a port register's input in
+# whole buffers, 11 to 16 ps at FF that cost 28 to 40 ps at SS, so a path
+# that is short of setup at SS often carries more delay than hold at FF
+# needs. Each round takes one step on each such path, a buffer out, a BUFx4
+# down to BUFx2, or RVT to LVT, wherever hold at FF keeps the floor.
+proc hold_slack_at {endpoint} {
+  set path [lindex [find_timing_paths -to $endpoint -path_delay min -corner FF] 0]
+  expr {$path eq "" ? -1e9 : [get_property $path slack]}
+}
+
+proc trim_hold_padding {setup_floor hold_floor} {
+  set changes 0
+  foreach port [get_ports * -filter "direction == input"] {
+    if {[string match clk_* [get_full_name $port]]} {
+      continue
+    }
+    set setup_path [lindex [find_timing_paths -through $port -path_delay max -corner SS] 0]
+    set hold_path [lindex [find_timing_paths -through $port -path_delay min -corner FF] 0]
+    if {$setup_path eq "" || $hold_path eq "" || [get_property $setup_path slack] >= $setup_floor} {
+      continue
+    }
+    set endpoint [get_property $hold_path endpoint]
+    set hold [get_property $hold_path slack]
+    if {$hold < $hold_floor} {
+      continue
+    }
+
+    # Hold buffers on the path, each with its delay at FF
+    set buffers {}
+    set input_arrival ""
+    foreach point [get_property $hold_path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[regexp {^hold\d+/A$} $name]} {
+        set input_arrival [get_property $point arrival]
+      } elseif {[regexp {^(hold\d+)/Y$} $name -> inst] && $input_arrival ne ""} {
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        if {[llength $loads] == 1} {
+          lappend buffers [list $inst [expr {[get_property $point arrival] - $input_arrival}]]
+        }
+      }
+    }
+
+    # A whole buffer, then a smaller one, then a faster one
+    set done 0
+    foreach entry [lsort -real -index 1 $buffers] {
+      lassign $entry inst delay
+      if {$hold - $delay - 1.0 >= $hold_floor} {
+        remove_buffers $inst
+        set done 1
+        break
+      }
+    }
+    foreach {from to} {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+        BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+        BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L} {
+      if {$done} {
+        break
+      }
+      foreach entry $buffers {
+        set inst [lindex $entry 0]
+        if {[get_property [get_cells $inst] ref_name] ne $from} {
+          continue
+        }
+        replace_cell $inst $to
+        if {[hold_slack_at $endpoint] >= $hold_floor} {
+          set done 1
+          break
+        }
+        replace_cell $inst $from
+      }
+    }
+    incr changes $done
+  }
+  return $changes
+}
+
 # Repair on global routes
 report_corner_slack $out/slack_global.txt
 global_route -start_incremental
+
+# Scan hops from output port registers. The register's QN drives the
+# inverter and buffer ahead of the port and the next SI, and hold repair
+# left these hops at 5 ps at FF, since a buffer there loads the output's
+# path. A buffer at the SI pin alone gives the hop about 11 ps at FF.
+set scan_hop_buffer BUFx2_ASAP7_75t_R
+set hops 0
+foreach port [get_ports * -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $port]
+  set nets {}
+  for {set depth 0} {$depth < 3 && $net ne ""} {incr depth} {
+    lappend nets $net
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set inputs [get_pins -quiet -of_objects [get_cells -quiet -of_objects $driver] -filter "direction == input"]
+    set net [expr {[llength $inputs] == 1 ? [get_nets -quiet -of_objects $inputs] : ""}]
+  }
+  foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+      continue
+    }
+    set hold_path [lindex [find_timing_paths -to $pin -path_delay min -corner FF] 0]
+    if {$hold_path ne "" && [get_property $hold_path slack] < $hold_margin} {
+      insert_buffer -buffer_cell $scan_hop_buffer -load_pins $pin -buffer_name scan_hop -net_name scan_hop
+      incr hops
+    }
+  }
+}
+puts "route: $hops scan hops from output port registers buffered"
+
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set trimmed 0
+for {set round 0} {$round < 4} {incr round} {
+  set changes [trim_hold_padding $setup_margin 8]
+  incr trimmed $changes
+  if {$changes == 0} {
+    break
+  }
+  estimate_parasitics -global_routing
+}
+puts "route: $trimmed steps off the hold padding of port inputs"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
