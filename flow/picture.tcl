@@ -9,9 +9,20 @@ foreach master $::env(MACROS) {
   read_lef $platform/lef/$master.lef
 }
 read_def $::env(DEF)
+
+# The supply straps and the wires above M2 would cover the cells, so
+# they are left out. Macros keep their outlines and instance names.
+set options {}
+foreach control {"Nets/Power" "Nets/Ground" "Misc/Instances/Pins" "Misc/Instances/Blockages" "Tracks/Pref" \
+    "Tracks/Non Pref" "Instances/Physical/Fill cell" "Layers/M3" "Layers/M4" "Layers/M5" "Layers/M6" "Layers/V2" "Layers/V3" \
+    "Layers/V4" "Layers/V5"} {
+  lappend options -display_option [list $control false]
+}
+lappend options -display_option [list "Misc/Instances/Names" true]
+
 # um per pixel: fine for the placement, coarser for the small routed picture
 set resolution 0.05
 if {[info exists ::env(RESOLUTION)]} {
   set resolution $::env(RESOLUTION)
 }
-save_image -resolution $resolution $::env(PNG)
+save_image -resolution $resolution {*}$options $::env(PNG)

@@ -10,6 +10,7 @@ foreach control {"Nets/Power" "Nets/Ground" "Misc/Instances/Pins" "Misc/Instance
         "Misc/Scale bar" "Instances/Physical/Fill cell"} {
     lappend options -display_option [list $control false]
 }
+lappend options -display_option [list "Misc/Instances/Names" true]
 
 # About 600 pixels across, margin included
 set die [[ord::get_db_block] getDieArea]
