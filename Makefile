@@ -108,7 +108,7 @@ partitions: place-pipe place-ecmp views-pipe views-ecmp
 
 TARGET_LEVELS := usid_pipe usid_ecmp usid_top
 TARGET_DIR := $(BUILD)/check_targets
-TARGET_OPENROAD := openroad -exit -no_splash -no_init
+TARGET_OPENROAD := TARGET_TOP_BUILD=$(TOP_BUILD) openroad -exit -no_splash -no_init
 TARGET_DAMAGES := \
     pipe_die:usid_pipe:utilization_floorplan \
     pipe_halo:usid_pipe:keepout \
@@ -203,28 +203,17 @@ xprop: route-pipe route-ecmp final-top
 	tests/xprop/run_xprop.py
 	tests/xprop/run_xprop.py --netlist $(TOP_NETLIST) --pipe $(PIPE_NETLIST) --ecmp $(ECMP_NETLIST)
 
-# ---------------------------------------------------------------------------
-# Views handed to chip integration: for each partition and the top, its GDS,
-# LEF abstract, Liberty at SS, TT and FF, final netlist, DEF, SPEF and
-# constraints.
+# The whole sign-off from a clean build: every level to GDS with its views,
+# a whole sign-off run of each level, then scan shift simulation, the
+# four-state reset check, the floorplan and scan targets and flat timing.
+# SIGNOFF_ARGS goes to each sign-off run, for example --release or --record.
+SIGNOFF_ARGS ?=
 
-HANDOFF := $(BUILD)/handoff
+.PHONY: signoff
+signoff:
+	@MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" flow/signoff.sh
 
-.PHONY: handoff
-handoff: gds-pipe gds-ecmp gds-top views-top
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/usid_pipe $(HANDOFF)/usid_ecmp $(HANDOFF)/usid_top
-	@for level in pipe ecmp; do \
-	  d=$(BUILD)/usid_$$level; h=$(HANDOFF)/usid_$$level; \
-	  cp $$d/gds/usid_$$level.gds $$d/route/netlist.v $$d/route/route.spef $$d/route/route.def $$h/ && \
-	  cp $$d/abstract/abstract.lef $$h/usid_$$level.lef && \
-	  for corner in SS TT FF; do cp $$d/route/usid_$${level}_$$corner.lib $$h/; done && \
-	  cp constraints/usid_$$level.sdc $$h/ || exit 1; \
-	done
-	@cp $(BUILD)/usid_top/6_final.gds $(BUILD)/usid_top/6_final.v $(BUILD)/usid_top/6_final.spef \
-	    $(BUILD)/usid_top/6_final.def constraints/usid_top.sdc $(BUILD)/usid_top/handoff/usid_top.lef \
-	    $(BUILD)/usid_top/handoff/usid_top_SS.lib $(BUILD)/usid_top/handoff/usid_top_TT.lib \
-	    $(BUILD)/usid_top/handoff/usid_top_FF.lib $(HANDOFF)/usid_top/
-	@find $(HANDOFF) -type f | sort
+# Views, budgets and pin orders handed to chip integration
+-include handoff.mk
 
 -include ci.mk

@@ -1,17 +1,22 @@
 # Checks run on every landing: the function checks of the top with
-# coverage, the pipe's flow through global placement with its checks and the
-# equivalence of its last netlist, early sign-off of every placed level, the
-# floorplan and scan targets, and on the routed levels the scan shift
-# simulation and the four-state reset check, each check with its self-test
+# coverage and mutants, the pipe's flow through global placement with its
+# checks and the equivalence of its last netlist, early sign-off of every
+# placed level, and the floorplan and scan targets with the self-tests of
+# the project's own checks. The routed levels' checks are in make signoff.
 
-.PHONY: ci ci-function early-top
+.PHONY: ci ci-function ci-top early-top
 
-ci: ci-function ci-pipe equiv-global-pipe early-pipe early-ecmp early-top check-targets check-targets-selftest \
-    scan-sim scan-sim-selftest xprop xprop-selftest
+# The top is placed on the partitions' placement views, in a folder of its
+# own, so that CI routes nothing
+CI_TOP := TOP_BUILD=build/usid_top_placed PARTITION_STAGE=place
+
+ci: ci-function ci-pipe equiv-global-pipe early-pipe early-ecmp ci-top scan-sim-selftest xprop-selftest
 
 ci-function:
 	signoff run signoff/usid_top.toml --only lock,design,bench,coverage,mutants
 
-# The top is placed on the routed partitions' views, so CI routes them first
-early-top: route-pipe route-ecmp place-top
-	signoff run signoff/usid_top.toml --early $(BUILD)/usid_top/3_place.def
+ci-top: place-pipe place-ecmp views-pipe views-ecmp
+	$(MAKE) $(CI_TOP) early-top check-targets check-targets-selftest
+
+early-top: place-top
+	signoff run signoff/usid_top.toml --early $(TOP_BUILD)/3_place.def

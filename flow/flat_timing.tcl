@@ -179,6 +179,112 @@ foreach mode {func shift} {
     }
 }
 
+# Clock arrival at the port registers of every level, against the block's mean
+# over them. Each arrival is midway between early and late, as the budgets
+# count it, and each must lie within 30 ps of the mean.
+set port_skew_limit 30.0
+set core_clock_pins [all_registers -clock clk_core -clock_pins]
+set levels [list usid_top {}]
+foreach {instance master} $partitions {
+    lappend levels $instance $instance/
+}
+set all_arrivals {}
+foreach {level prefix} $levels {
+    if {$prefix eq ""} {
+        set candidates [all_inputs]
+        set outputs [all_outputs]
+    } else {
+        set candidates [get_pins -quiet ${prefix}* -filter "direction == input"]
+        set outputs [get_pins -quiet ${prefix}* -filter "direction == output"]
+    }
+    set inputs {}
+    foreach pin $candidates {
+        if {![string match clk_* [get_name $pin]]} {
+            lappend inputs $pin
+        }
+    }
+    set data_pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
+        [get_fanin -to $outputs -startpoints_only -flat]]
+    set registers {}
+    foreach pin $data_pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+            continue
+        }
+        set name [get_full_name $cell]
+        if {$prefix ne "" && ![string match $prefix* $name] || $prefix eq "" && [string match u_*/* $name]} {
+            continue
+        }
+        dict set registers $name 1
+    }
+    set arrivals {}
+    foreach clock_pin $core_clock_pins {
+        set cell [get_full_name [get_cells -of_objects $clock_pin]]
+        if {![dict exists $registers $cell]} {
+            continue
+        }
+        set early [get_property $clock_pin arrival_min_rise]
+        set late [get_property $clock_pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} {
+            fail "no clock arrival at [get_full_name $clock_pin]"
+        }
+        lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+    if {![llength $arrivals]} {
+        fail "no clk_core port register found in $level"
+    }
+    dict set all_arrivals $level $arrivals
+}
+set everything [concat {*}[dict values $all_arrivals]]
+set block_mean [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}]
+set skew_misses 0
+dict for {level arrivals} $all_arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set worst [expr {max($high - $block_mean, $block_mean - $low)}]
+    set verdict [expr {$worst <= $port_skew_limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr skew_misses
+    }
+    puts [format "flat %s arrival %s: %d port registers, mean %.1f ps, from %.1f to %.1f, worst %.1f ps from the block mean %.1f, limit %.0f %s" \
+        $corner $level [llength $arrivals] $mean $low $high $worst $block_mean $port_skew_limit $verdict]
+}
+
+# SLVT share of each level's cells
+set slvt_limit 25.0
+foreach {level pattern} {usid_top {} usid_pipe u_pipe0/ usid_ecmp u_ecmp/} {
+    set total 0
+    set slvt 0
+    foreach cell [get_cells -hierarchical *] {
+        set name [get_full_name $cell]
+        if {$pattern eq "" ? [string match u_*/* $name] : ![string match $pattern* $name]} {
+            continue
+        }
+        set master [get_property $cell ref_name]
+        if {![string match *ASAP7_75t_* $master] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+            continue
+        }
+        incr total
+        if {[string match *ASAP7_75t_SL $master]} {
+            incr slvt
+        }
+    }
+    if {$total == 0} {
+        fail "no cells counted in $level"
+    }
+    set share [expr {100.0 * $slvt / $total}]
+    set verdict [expr {$share <= $slvt_limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr skew_misses
+    }
+    puts [format "flat %s slvt %s: %d of %d cells, %.1f%%, limit %.0f%% %s" $corner $level $slvt $total $share \
+        $slvt_limit $verdict]
+}
+if {$skew_misses > 0} {
+    fail "$skew_misses port skew or SLVT items over their limits"
+}
+
 # The make rule passes only on this last line
 if {$violated > 0} {
     fail "$violated failing endpoints, see $out/*_$corner.rpt"

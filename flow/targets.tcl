@@ -72,6 +72,14 @@ set target_levels {
   }
 }
 
+# CI places the top in a build folder of its own, on the partitions'
+# placement views
+if {[info exists ::env(TARGET_TOP_BUILD)] && $::env(TARGET_TOP_BUILD) ne ""} {
+  set top_build $::env(TARGET_TOP_BUILD)
+  dict set target_levels usid_top def $top_build/3_place.def
+  dict set target_levels usid_top views [list $top_build/views/usid_pipe.lef $top_build/views/usid_ecmp.lef]
+}
+
 # The gap between the partitions and the north edge is the strip that holds
 # the top's own logic (specification, section Floorplan), so it is measured
 # but not held to the channel limit.
