@@ -13,6 +13,16 @@ ECMP_ROUTE := build/usid_ecmp/route
 PIPE_LEF ?= build/usid_pipe/abstract/abstract.lef
 ECMP_LEF ?= build/usid_ecmp/abstract/abstract.lef
 partition_lib = build/usid_$(1)/route/usid_$(1)_$(2).lib
+
+# CI places the top on the partitions' placement views, in a build folder of its own
+PARTITION_STAGE ?= route
+ifeq ($(PARTITION_STAGE),place)
+PIPE_LEF := build/usid_pipe/place/abstract.lef
+ECMP_LEF := build/usid_ecmp/place/abstract.lef
+placement_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+partition_lib = build/usid_$(1)/place/abstract_$(call placement_corner,$(2)).lib
+build/usid_%/place/abstract_typical.lib build/usid_%/place/abstract_fast.lib: build/usid_%/place/abstract_slow.lib ;
+endif
 PARTITION_GDS := build/usid_pipe/gds/usid_pipe.gds build/usid_ecmp/gds/usid_ecmp.gds
 
 # Copies under the partitions' own names: two LEFs that share a file name clash as libraries
