@@ -1,0 +1,638 @@
+Integration notes
+=================
+
+Yellowwood-USID is the SRv6 micro-SID lookup block of the switch, built in
+ASAP7 at 1.125 GHz (889 ps). Each of its four parser ports takes one header
+per cycle, and each result leaves on the matching result port exactly 16 core
+cycles later. Software writes the tables over an AHB-Lite slave. The chip
+carries four copies of the block, one for each quarter of its ports.
+
+The block is one hard macro, ``usid_top``. It contains two hardened
+partitions: the lookup pipe ``usid_pipe``, placed four times (``u_pipe0`` to
+``u_pipe3``), and the ECMP partition ``usid_ecmp`` (``u_ecmp``). The top's
+own logic holds the AHB-Lite slave, the update queue, the sequencer and the
+counters. The chip sees only ``usid_top``. How the block works is in the
+specification, and every port and register is in the interface
+specification. The views are built from the RTL frozen at commit 0b5fe38
+(the specification, section RTL freeze).
+
+Outline and pins
+----------------
+
+The block is 247.968 x 247.590 um (61,394 um\ :sup:`2`, aspect 1.002), and
+its die and core are the same box (run 026). The four pipes are stacked
+along the west edge with pipe 0 at the north, the ECMP column stands along
+the east edge from x = 178.416 um, and the top's own logic fills the strip
+above y = 233.28 um. The south edge has no pins.
+
+.. list-table:: Signal pins of ``usid_top`` (``k`` is 0 to 3)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Where
+   * - west
+     - ``hdrk_valid``, ``hdrk_meta``, ``hdrk_dst``, ``hdrk_key``
+     - M4
+     - each group level with its pipe, opposite the pipe's own pins
+   * - west
+     - ``bubble_req``, ``bubble_gnt``
+     - M4
+     - at the north end, y = 246.588 and 246.396 um
+   * - east
+     - ``resk_valid``, ``resk_kind``, ``resk_err``, ``resk_arg``,
+       ``resk_meta``, ``resk_dst``
+     - M4
+     - each group level with ECMP lane k, lane 0 at the north
+   * - north
+     - ``rst_ahb_n``, the AHB ports, ``clk_ahb``, ``irq``
+     - M5
+     - x = 24.0 to 46.1 um
+   * - north
+     - ``rst_core_n``, ``scan_en``, ``scan_in[49:0]``, ``scan_out[49:0]``
+     - M5
+     - from x = 100.0 um
+   * - north
+     - ``clk_core``
+     - M5
+     - x = 174.3 um, above the central channel
+
+Every pin is 0.2 um deep at the die edge. The positions given here are
+those of the layout signed off in run 026, which has 2,237 signal pins in
+all, and the place of each pin is listed in Pin orders.
+
+The block was built and signed off in R0. A mirrored placement (MX, MY or
+R180) keeps every layer's routing direction, but a quarter turn would put
+the edge pins and the M8 and M9 straps against their layers' directions.
+Note that the bump array has an even number of rows and columns, so a
+mirror about one axis (MX or MY) swaps the VDD and VSS bump sites (section
+Power). The chip's bumps must follow the block's M9 supply pins in whatever
+orientation the block is placed.
+
+Views
+-----
+
+``make handoff`` gathers the views of all three levels under
+build/handoff, one folder for each level, with a README on the Liberty
+views and a MANIFEST that lists every file with its checksum and the run
+name (``make handoff HANDOFF_RUN=NAME``). The gathering fails if the DEF or
+GDS of a level is not the one that its sign-off ran on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corners or modes
+     - Notes
+   * - GDS
+     - 
+     - The top's GDS contains the partitions' GDS. The SRAM macros are
+       empty cells of their own name (section SRAM macros).
+   * - LEF abstract
+     - 
+     - Pins, supply pins and obstructions (section Routing layers)
+   * - Liberty
+     - SS, TT, FF
+     - Each view is written with only its own corner loaded, from the
+       routed layout and its extracted wires, and carries the clock tree as
+       minimum and maximum clock tree paths.
+   * - Netlist and DEF
+     - 
+     - The routed netlist and DEF of each level
+   * - SPEF
+     - SS, TT, FF
+     - The sign-off extraction. ASAP7 has one set of RC rules, so the three
+       files are the same (section What was checked).
+   * - Constraints
+     - func and shift, at each corner
+     - Plain SDC. The arrival of the reference register, the register
+       nearest the mean clock arrival, is folded into every port delay, so
+       the files need no helper procedures.
+   * - Port budgets
+     - func and shift
+     - Every level's port delays in one table
+   * - Pin orders
+     - 
+     - Every pin of every level, by edge
+   * - Flat timing reports
+     - SS and FF, func and shift
+     - The whole block timed flat (run 027), with a summary by crossing
+
+``make budgets`` writes the Port budgets table and ``make pin-orders``
+writes Pin orders, both from the same sources as the hand-off.
+
+Clocks
+------
+
+The two clocks are asynchronous to each other. Every crossing between
+them is a synchronizer, a Gray pointer or a handshake, and is bounded by a
+maximum delay of 889 ps with no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``clk_core``
+     - 889 ps (1.125 GHz)
+     - 10 ns (100 MHz)
+     - 27 ps
+     - 8 ps
+     - pipes, ECMP, sequencer, queue read side, counters
+   * - ``clk_ahb``
+     - 2.0 ns (500 MHz)
+     - 10 ns (100 MHz)
+     - 60 ps
+     - 8 ps
+     - AHB slave, queue write side, interrupt
+
+The constraints also derate cells and nets by 5% early and late, and the
+SRAM macros by 10%. Every input is assumed to be driven by a BUFx2 and
+every output to carry 10 fF. The Liberty views take the real slew and load.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each partition is built to a mean register arrival of 220 ps at SS and
+135 ps at FF (Partition floorplans, section Clock tree), and the pipe's
+sign-off reads 209.7, 155.6 and 125.1 ps at SS, TT and FF (run 025). The
+top feeds the five partitions over branches of equal delay and delays its
+own registers to match them. On the layout signed off in run 026, the
+flow's last stage measured the partitions' registers at 363.1 ps on average
+and the top's at 363.4 ps at SS, and at 217.5 and 211.1 ps at FF.
+
+.. list-table:: Clock arrival at the block's registers, ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival (run 026)
+     - Liberty clock tree path, least to most
+   * - ``clk_core``
+     - SS
+     - 360.1
+     - 313.8 to 393.0
+   * - ``clk_core``
+     - TT
+     - 264.9
+     - 234.6 to 292.6
+   * - ``clk_core``
+     - FF
+     - 209.7
+     - 189.8 to 235.5
+   * - ``clk_ahb``
+     - SS
+     - 100.4
+     - 76.1 to 85.1
+   * - ``clk_ahb``
+     - TT
+     - 72.6
+     - 56.8 to 63.5
+   * - ``clk_ahb``
+     - FF
+     - 57.0
+     - 46.0 to 51.4
+
+The mean arrivals are sign-off's, measured from the input of the BUFx2 that
+the constraints put in front of each clock pin. The tree paths are those of
+the Liberty views of the same layout, measured from the pin at the smallest
+input slew, and they span the earliest to the latest register with the
+derates. The registers at the block's ports lie within 2.2 ps of the mean
+on ``clk_core`` and 1.4 ps on ``clk_ahb``, and the clock slew at TT is at
+most 25.8 ps (run 026).
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. The chip must therefore balance the
+parser's launching registers, the next stage's capturing registers and the
+AHB master to that mean, which means that the clock reaches the block's
+``clk_core`` pin about 360 ps earlier at SS than it reaches those
+registers. Any skew left between them comes out of the margins in section
+Port budgets. For example, a parser clocked 10 ps ahead of the block's
+mean would break hold on the header inputs at FF, which have 5.4 ps flat
+(run 027).
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ahb_n`` are low active and asynchronous, and the
+chip can drive them from any clock or none. Each must be held low for at
+least 16 cycles of the slower running clock, which is 32 ns at the function
+mode clocks and 160 ns if both clocks still run at 100 MHz. No ASAP7 scan
+flop has an asynchronous reset, so every flop in the block resets
+synchronously. Both clocks must therefore run while the resets are low.
+
+Both assertion and release are synchronized inside the block, so every
+partition enters and leaves reset at the same edge. The core logic enters
+reset 12 ``clk_core`` edges after ``rst_core_n`` falls and leaves it by the
+same path after it rises. The AHB slave starts answering pushes and
+core-domain accesses with ERROR within three ``clk_ahb`` cycles of
+``rst_core_n`` falling, ahead of the core, and goes on until it has seen
+the core leave reset. While ``rst_ahb_n`` is low or being synchronized,
+``ahb_hreadyout`` stays low. Either reset can be applied alone, and lookups
+go on under an AHB reset alone. What each reset clears is in the
+specification, section Resets.
+
+The raw reset pins are timed only to the first synchronizer stage, with a
+maximum delay of 889 ps and no hold check (slack +664.0 ps at SS, run 026).
+
+After power-up, both resets are applied. The SRAMs start with random
+contents, so software must write every local, wide and member entry before
+it enables any range (the interface specification, section AHB
+registers). After shift mode, both resets must be applied again before the
+block returns to normal operation (section Scan).
+
+Update slot and results
+-----------------------
+
+The sequencer writes every copy of a table entry in one idle slot that the
+parser gives it. It raises ``bubble_req`` for exactly one cycle, and the
+parser answers with ``bubble_gnt`` high for one cycle, in the cycle in
+which it presents the idle slot on all four header ports. The delay from
+request to grant is the parser's choice. At most one request is
+outstanding, requests are at least 16 cycles apart, and a grant with no
+request outstanding is ignored. ``bubble_req`` is low during a core reset,
+and the reset forgets an outstanding request. Updates cost at most one slot
+in 16. The testbench measured 4.0 lookups per cycle, and 3.80
+with updates at the full rate (run 026).
+
+A header sampled with ``hdrk_valid`` high at the edge that ends cycle t
+gives its result on ``resk_*`` in cycle t + 16, with ``resk_valid`` high,
+whatever the action. The testbench measured 16 cycles for every result
+(run 026). Results come out in header order with no back-pressure. While
+``resk_valid`` is low, the other result outputs hold the last valid result.
+The handshake, the outcomes and the registers are given in full in the
+interface specification.
+
+Port budgets
+------------
+
+The delays below are the chip's share of each path, counted from the mean
+clock arrival at the block's registers (section Clocks). The block's share
+is the period less the setup uncertainty and the chip's share. A minimum
+delay of 0 means that the block counts on nothing, so an input may change
+as early as the mean clock arrival, and an output may change that early
+too.
+The slacks are those that the block leaves inside its own share.
+
+.. list-table:: Port budgets of ``usid_top`` in function mode, ps
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Chip's share, max (min)
+     - Block's share
+     - Worst setup slack, SS
+     - Worst hold slack, FF
+   * - ``hdrk_*``
+     - ``clk_core``
+     - 580 in (0)
+     - 282 (top wire 60, pipe 222)
+     - +20.6 (run 026), +30.5 flat (run 027)
+     - +9.5 (run 026), +5.4 flat (run 027)
+   * - ``bubble_gnt``
+     - ``clk_core``
+     - 580 in (0)
+     - 282
+     - +74.2
+     - +19.4
+   * - ``bubble_req``
+     - ``clk_core``
+     - 580 out (0)
+     - 282
+     - +119.9
+     - +59.3
+   * - ``resk_*``
+     - ``clk_core``
+     - 440 out (0)
+     - 422 (pipe 160, channel 10, ECMP 120, east column 60, margin 72)
+     - +178.7
+     - +81.9
+   * - AHB inputs
+     - ``clk_ahb``
+     - 900 in (0)
+     - 1,040
+     - +460.1
+     - +12.6
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``irq``
+     - ``clk_ahb``
+     - 900 out (0)
+     - 1,040
+     - +577.5
+     - +66.1
+   * - ``scan_in``, ``scan_out``
+     - each chain's clock
+     - 100 in and out (0)
+     - 762 on ``clk_core``, 1,840 on ``clk_ahb``
+     - +140.8
+     - +20.8
+   * - ``rst_core_n``, ``rst_ahb_n``
+     - none
+     - 
+     - 889 to the first synchronizer stage
+     - +664.0
+     - not checked
+   * - ``scan_en``
+     - none
+     - 
+     - constant in each mode
+     - not timed
+     - not timed
+
+Slacks without a run are from the top's sign-off, run 026. In shift mode
+the scan ports get 5 ns each way, half the 10 ns period, and the other
+ports keep their function mode delays. ``scan_in[47:0]`` and
+``scan_out[47:0]`` are timed on ``clk_core``, bits 49 and 48 on
+``clk_ahb``.
+
+The thinnest margins are on the header inputs. Their setup slack rests on
+the pipe's 222 ps share, where the pipe alone reads +0.9 ps (run 025), and
+their hold at FF rests on the minimum delay of 0. The budgets of every
+level, the partitions' included, are in the generated Port budgets table.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V, and its ground VSS. It draws
+274.4 mW at TT on the testbench's workload (run 026), nearly all of it in
+the partitions (43.3 mW in each pipe and 98.4 mW in the ECMP partition,
+run 025).
+
+Each partition has rails on M1 and M2 and straps on M5 and M6 every
+5.4 um, and its M6 straps are its supply pins. The top has rails in its
+own rows, M7 straps of 0.544 um in VSS and VDD pairs every 10.8 um, which
+join the partitions' M6 pins through V6 cuts, and a further M7 pair across
+the middle of the four pipes. Above them is a mesh of 1.6 um straps on M8
+(horizontal) and M9 (vertical), with a VSS and a VDD strap in every 5.2 um.
+
+Bumps
+~~~~~
+
+The drop analysis assumes bumps on a square array at a pitch of 30 um,
+with pads of 14 um on M9, VDD and VSS alternating like a checkerboard and
+centred on the die. That is 8 x 8 sites, 32 bumps on each net, with the
+first at (18.984, 18.795) um and VDD wherever the column and row numbers
+add up to an even number, so the south-west bump is VDD. The block's supply
+pins are the pieces of its M9 straps under each pad, 84 for each net
+(run 026). The
+abstract also shows the ends of the M8 straps and of the M1 and M2 rails at
+the die edge as supply pin shapes, but the analysis takes no current
+through them, so the chip should not count on them.
+
+Each bump feeds 2p\ :sup:`2` of the die (1,800 um\ :sup:`2` at 30 um) and
+carries about 11.5 mA, and the drop in the top's grid grows with the pitch
+(the specification, section Power grid and bumps).
+
+.. list-table:: Worst static drop in the top's grid, % of 0.7 V (limit 1.5)
+   :header-rows: 1
+
+   * - Bump pitch, pad
+     - VDD
+     - VSS
+     - Run
+   * - 25 um, 12 um
+     - 1.30
+     - 1.25
+     - 024
+   * - 30 um, 14 um
+     - 1.18
+     - 1.10
+     - 024
+   * - 40 um, 16 um
+     - 1.50
+     - 1.66
+     - 024
+   * - 30 um, 14 um, final partitions
+     - 1.18
+     - 1.10
+     - 026
+
+The trials of run 024 used the partitions' power of an earlier layout, and
+run 026 repeated the 30 um figures on the final partitions. The chip must
+provide the 30 um array over the block. A coarser array would need a
+thicker top metal than M9. The worst points are at the middle of the pipes,
+in pipe 3 on VDD and pipe 0 on VSS (run 026).
+
+Drop budget
+~~~~~~~~~~~
+
+The static drop limit is 2% of 0.7 V on each rail, split as 0.5%
+inside a partition and 1.5% in the top's grid from the bumps down to the
+partitions' supply pins. The top's analysis holds the bump pins at an ideal
+supply.
+
+.. list-table:: Static drop, % of 0.7 V
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - VDD
+     - VSS
+     - Run
+   * - pipe
+     - 0.5
+     - 0.472
+     - 0.449
+     - 025
+   * - ECMP partition
+     - 0.5
+     - 0.360
+     - 0.315
+     - 025
+   * - top grid, bumps to partition pins
+     - 1.5
+     - 1.18
+     - 1.10
+     - 026
+   * - block, worst partition and top grid
+     - 2.0
+     - 1.65
+     - 1.55
+     - 025, 026
+   * - left of 2%
+     - 0
+     - 0.35 (2.4 mV)
+     - 0.45 (3.1 mV)
+     - 
+
+By the budget, the block takes the whole 2%, so none of it is allocated to
+the chip's own grid, its bumps or the package. What is left is measured
+headroom, 0.35% on VDD and 0.45% on VSS. Note that these sums are
+pessimistic, since the pipe's own worst point lies at an SRAM macro 50 um
+from the pipe's west edge, and the top grid's at the pipes' middle, 84 um
+from it.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Partitions
+     - Top
+   * - M1, M2
+     - rails, signals on M2
+     - rails, signals on M2
+   * - M3 to M6
+     - signals, supply straps on M5 and M6
+     - signals
+   * - M7
+     - nothing
+     - signals, the ``clk_core`` trunk, supply straps
+   * - M8, M9
+     - nothing
+     - supply mesh, bump pads on M9
+
+The top's signals run on M2 to M7, with 18.1 mm of its 79.4 mm of wire on
+M7 and none on M1, M8 or M9 (run 026). The ``clk_core`` trunk runs down the
+central channel on M7, 0.16 um wide with 0.144 um spacing (run 020).
+
+The abstract obstructs M8 and M9 over nearly the whole die, and M1 to M7
+wherever the block has metal. The chip should route no wire over the block, and
+only its bumps land on it. The free tracks that the abstract leaves on M7,
+between the top's own wires, lie over the partitions and the top's logic,
+and no crosstalk analysis covers a chip wire there. The pins are reached
+from outside the outline, on M4 at the west and east edges and on M5 at the
+north edge.
+
+Scan
+----
+
+Every flop except the reset synchronizers is scanned. Each level has its
+own chains, each chain lies in one clock domain, and each level's chains
+were stitched by location after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+     - Clock
+     - Flops per chain
+   * - ``usid_pipe`` k
+     - 10
+     - ``scan_in[10k+9:10k]``, ``scan_out[10k+9:10k]``
+     - ``clk_core``
+     - 556 or 557
+   * - ``usid_ecmp``
+     - 6
+     - ``scan_in[45:40]``, ``scan_out[45:40]``
+     - ``clk_core``
+     - 494
+   * - ``usid_top``
+     - 2
+     - bits 46 and 47
+     - ``clk_core``
+     - 183 and 182
+   * - ``usid_top``
+     - 2
+     - bits 48 and 49
+     - ``clk_ahb``
+     - 282 and 281
+
+The flop counts are from the scan shift simulation of the routed block.
+In shift mode both clocks run at 100 MHz, so loading the longest chain
+takes 557 cycles, or 5.57 us. Every ASAP7 scan flop has only a QN output,
+so each chain inverts at every stage, and a chain's ``scan_out`` can carry
+its data inverted. The chain lists that the layout writes for each level
+give the parity of each chain.
+
+``scan_en`` is a static mode signal, not a timed functional one. Sign-off
+holds it at 0 in function mode and at 1 in shift mode by case analysis, so
+no path from it is timed in either mode. The chip must set it before the
+first clock edge of a mode and hold it steady through that mode, for
+example by switching it with the clocks stopped. Besides selecting the scan
+input of every flop, ``scan_en`` turns every clock gate on and holds the
+chip enable of every SRAM macro low, so the macros keep their contents
+through shift mode.
+
+Shifting leaves every flop of both domains with arbitrary contents, and
+every output, ``bubble_req``, ``irq`` and the AHB responses included, means
+nothing while ``scan_en`` is 1. Both resets must therefore be applied after
+shift mode before the block is used again (the specification, section
+Scan).
+
+SRAM macros
+-----------
+
+The pipe holds six ``fakeram7_256x34`` (the action tables) and the ECMP
+partition sixteen ``fakeram7_256x32`` (the member tables), 40 macros in the
+block. These are abstract models of the ASAP7 kit. Their timing views are
+typical only, and every corner uses them with a 10% derate either way, so
+every timing figure on a path through a macro is an estimate. Sign-off
+counts each macro at 2.0 mW, so the power and drop figures are estimates
+too. The macros have no layout. The GDS holds them as empty cells of their
+own name, and DRC and LVS took them as their LEF pins. Real SRAMs will need
+their own views, timing, power and layout.
+
+What was checked
+----------------
+
+Checked:
+
+- Whole sign-off of each level, all passing. The pipe and the ECMP
+  partition passed in run 025, and the top, on the partitions' routed views
+  and GDS, in run 026.
+  Setup slack at SS is +0.9 ps in the pipe, +21.4 ps in the ECMP partition
+  and +20.6 ps at the top. Hold slack at FF is +5.0, +10.1 and +9.5 ps.
+  The router left no marker at any level, and DRC and LVS pass within the
+  limits below.
+- Flat timing of the whole block at SS and FF in both modes, on the
+  signed-off netlists and their parasitics (run 027). The worst setup slack
+  is +30.5 ps at SS and the worst hold slack +5.0 ps at FF, and every
+  crossing of a partition edge passes.
+- Static drop at every level, against 0.5% in the partitions and 1.5% in
+  the top's grid (runs 025 and 026).
+- Function, by the self-checking testbench against the reference model, on
+  the RTL and on the routed netlists (run 026). It covers the lookup rate,
+  the 16-cycle latency, updates, both resets, and shift mode followed by
+  both resets.
+- Equivalence of each level's netlist with its RTL, with ``scan_en`` at 0
+  (runs 025 and 026). In the pipe, 26 of 17,369 compare points rest on
+  20,000 random cycles rather than a proof (run 025).
+- The clock domain crossings at the top, by structure (run 026). Gray
+  coding and data stability are left to the testbench.
+- The scan shift simulation, which shifts a pattern through all 50 chains
+  of the routed block and checks each chain's length and parity.
+- The four-state reset check, which starts the block with every register
+  unknown and checks that every control output is 0 or 1 after both
+  resets, on the RTL and on the placed top.
+
+The last two have no run record. Their latest results pass, but they were
+made on layouts that came before those of runs 025 and 026. The flop
+counts and the RTL are the same in the final layouts.
+
+Not checked:
+
+- Silicon. ASAP7 is a predictive kit, and no figure here has been measured.
+- The SRAMs, beyond their abstract models (section SRAM macros).
+- Corner variation of the wires. ASAP7 has one set of RC rules, so the
+  slow, typical and fast extractions are the same.
+- Crosstalk and noise. Sign-off's timing is static timing on the extracted
+  wires, and no signal integrity analysis was run.
+- Dynamic drop, electromigration limits and the effect of drop on timing.
+  The drop figures are static, on TT power from a simulation without cell
+  delays, so glitch power is left out.
+- Drop in the chip's grid, bumps and package, and any bump array other
+  than the ones in section Power.
+- All of the DRC deck's windows. The deck ran on 125 of the top's 625
+  windows (run 026) and 36 of the pipe's 102 (run 025). At the top,
+  154,507 markers in 16 rules that stock blocks break too were not judged
+  (run 026).
+- Devices in LVS. ASAP7 has no LVS deck, so the metal and vias were traced
+  to the cells' pins, and at the top the partitions were traced to their
+  pins only.
+- Antennas. The kit has no antenna rules.
+- Flat timing at TT.
+- Scan test patterns and fault coverage. Only shifting was simulated, and
+  the equivalence check compares nothing in shift mode.
+- The testbench's shift step at 100 MHz. It runs at the function mode
+  clock periods.
+- Any ECO. None was made, and the views are the layouts of runs 025 and
+  026 as routed.
