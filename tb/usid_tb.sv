@@ -8,6 +8,9 @@ module usid_tb;
   localparam int NUM_RANGES = usid_pkg::NUM_RANGES;
   localparam real AHB_PERIOD = 2.0;
   localparam real AHB_DRIVE = 0.25;
+  localparam int SHIFT_PERIOD_PS = 10000;
+  localparam int RESET_MIN_CYCLES = 16;
+  localparam int SCAN_EN_HOLD = 10;
 
   // Allowed windows
   localparam int RESET_EDGE_FIRST = 12;
@@ -45,7 +48,9 @@ module usid_tb;
   localparam logic [31:0] NO_BLOCK = 32'h2a00_1234;
 
   string test_name;
+  real function_period;
   real core_period;
+  real ahb_period;
   int errors;
   usid_model model;
 
@@ -59,9 +64,10 @@ module usid_tb;
   int ahb_cycle;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period)) begin
-      core_period = 0.889;
+    if (!$value$plusargs("period_ns=%f", function_period)) begin
+      function_period = 0.889;
     end
+    core_period = function_period;
     clk_core = 1'b0;
     #(0.1);
     forever begin
@@ -71,10 +77,11 @@ module usid_tb;
   end
 
   initial begin
+    ahb_period = AHB_PERIOD;
     clk_ahb = 1'b0;
     #(0.73);
     forever begin
-      #(AHB_PERIOD / 2.0);
+      #(ahb_period / 2.0);
       clk_ahb = !clk_ahb;
     end
   end
@@ -884,6 +891,32 @@ module usid_tb;
     end
   endfunction
 
+  // scan_en multicycle path
+  // The layout times scan_en into every partition as a ten-cycle multicycle
+  // path, so it must hold for ten core edges on either side of a change. The
+  // partitions take it from the pin with no logic between, and the pin is
+  // watched here because the bench may not name nets inside the design.
+  logic scan_en_sampled;
+  int   scan_en_edges;
+
+  initial begin
+    scan_en_sampled = 1'b0;
+    scan_en_edges = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (scan_en !== scan_en_sampled) begin
+      if (scan_en_edges < SCAN_EN_HOLD) begin
+        fail($sformatf("scan_en changed to %b after only %0d core cycles at %b, expected at least %0d",
+                       scan_en, scan_en_edges, scan_en_sampled, SCAN_EN_HOLD));
+      end
+      scan_en_sampled = scan_en;
+      scan_en_edges = 1;
+    end else begin
+      scan_en_edges++;
+    end
+  end
+
   always @(negedge clk_core) begin
     int n;
     n = cycle;
@@ -1491,7 +1524,7 @@ module usid_tb;
 
   task automatic mid_cycle_ahb();
     @(negedge clk_ahb);
-    #(AHB_PERIOD * 0.15);
+    #(ahb_period * 0.15);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1505,7 +1538,7 @@ module usid_tb;
     S_POWER_UP, S_UPDATE, S_PUSH, S_SETTLE, S_WAIT, S_QUEUE_IDLE, S_AHB, S_POST,
     S_WAIT_POSTED, S_AHB_SETTLE, S_COUNTERS, S_SET, S_CALL, S_POOL_LOCAL, S_POOL_WIDE,
     S_DELAY_NS, S_CORE_FALL, S_CORE_RISE, S_AHB_FALL, S_AHB_RISE, S_SERVED, S_SCAN, S_CATCH,
-    S_BOTH_RESETS
+    S_BOTH_RESETS, S_CLOCKS
   } step_kind_t;
 
   typedef enum int {
@@ -1517,7 +1550,8 @@ module usid_tb;
     CALL_FIND_KEYS, CALL_POOL_STANDARD, CALL_POOL_CLEAR, CALL_POOL_ERRORS, CALL_DIRECTED_NULL,
     CALL_DIRECTED_ACTIONS, CALL_DIRECTED_XCONNECT, CALL_WINDOW_OPEN, CALL_WINDOW_CLOSE,
     CALL_WINDOW_OPEN_GRANT, CALL_WINDOW_CLOSE_GRANT, CALL_WORKLOAD_FIGURES, CALL_UPDATE_FIGURES,
-    CALL_SPURIOUS_CHECK, CALL_DIRECTED_CRC, CALL_SCAN_NOTE, CALL_DIRECTED_PROBES, CALL_CATCH_CHECK
+    CALL_SPURIOUS_CHECK, CALL_DIRECTED_CRC, CALL_SCAN_NOTE, CALL_DIRECTED_PROBES, CALL_CATCH_CHECK,
+    CALL_DIRECTED_BOUNDS, CALL_POOL_BOUNDS, CALL_DIRECTED_READS
   } call_t;
 
   typedef struct {
@@ -1573,8 +1607,12 @@ module usid_tb;
     steps.push_back(s);
   endfunction
 
-  function automatic void plan_call(call_t code);
-    plan(S_CALL, code);
+  function automatic void plan_call(call_t code, int argument = 0);
+    step_t s;
+    s = blank(S_CALL);
+    s.number = code;
+    s.argument = argument;
+    steps.push_back(s);
   endfunction
 
   function automatic void plan_update(logic [2:0] table_code, logic [9:0] index, logic [43:0] data, bit raw = 0);
@@ -1666,7 +1704,8 @@ module usid_tb;
     while (steps.size() > 0) begin
       s = steps.pop_front();
       case (s.kind)
-        // 45 ns is more than 16 cycles of clk_ahb, the slower clock
+        // At power-up 45 ns is more than 16 cycles of clk_ahb, the slower
+        // clock. After shift mode both pins are held for exactly 16 cycles.
         S_POWER_UP, S_BOTH_RESETS: begin
           if (s.kind == S_POWER_UP) begin
             #(0.05);
@@ -1675,13 +1714,17 @@ module usid_tb;
           end
           rst_core_n = 1'b0;
           rst_ahb_n = 1'b0;
-          #(45.0);
-          mid_cycle_core();
-          rst_core_n = 1'b1;
-          #(2.3);
-          rst_ahb_n = 1'b1;
           if (s.kind == S_POWER_UP) begin
+            #(45.0);
+            mid_cycle_core();
+            rst_core_n = 1'b1;
+            #(2.3);
+            rst_ahb_n = 1'b1;
             check_start = core_fall_edge + RESET_EDGE_LAST + 1;
+          end else begin
+            #(RESET_MIN_CYCLES * ahb_period);
+            rst_core_n = 1'b1;
+            rst_ahb_n = 1'b1;
           end
           id = 0;
           while (ahb_phase() != AHB_RUN && id < 100) begin
@@ -1741,7 +1784,7 @@ module usid_tb;
           end
         end
         S_SET: apply_setting(s.number, s.argument);
-        S_CALL: do_call(s.number);
+        S_CALL: do_call(s.number, s.argument);
         S_POOL_LOCAL: add_local(s.wdata, s.value[31:16]);
         S_POOL_WIDE: add_wide(s.wdata, s.value[31:16], s.value[15:0]);
         S_DELAY_NS: #(real'(s.number));
@@ -1771,6 +1814,18 @@ module usid_tb;
         S_AHB_RISE: begin
           mid_cycle_ahb();
           rst_ahb_n = 1'b1;
+        end
+        // Each clock ends its current phase at the old period, so no phase
+        // is cut short
+        S_CLOCKS: begin
+          @(negedge clk_core);
+          if (s.number > 0) begin
+            core_period = real'(s.number) / 1000.0;
+            ahb_period = real'(s.number) / 1000.0;
+          end else begin
+            core_period = function_period;
+            ahb_period = AHB_PERIOD;
+          end
         end
         S_SCAN: begin
           mid_cycle_core();
@@ -2100,7 +2155,7 @@ module usid_tb;
 
   int grants_before;
 
-  function automatic void do_call(int code);
+  function automatic void do_call(int code, int argument);
     int count;
     case (call_t'(code))
       CALL_FIND_KEYS: find_big_count_keys();
@@ -2159,6 +2214,9 @@ module usid_tb;
       end
       CALL_SCAN_NOTE: $display("note: %0d grants given in shift mode", shift_grants);
       CALL_DIRECTED_PROBES: directed_probes();
+      CALL_DIRECTED_BOUNDS: directed_bounds(argument);
+      CALL_POOL_BOUNDS: pool_bounds(argument);
+      CALL_DIRECTED_READS: directed_reads();
       CALL_CATCH_CHECK: begin
         if (caught_grants != 3) begin
           fail($sformatf("bench: %0d grants caught by a core reset, expected 3", caught_grants));
@@ -2208,8 +2266,95 @@ module usid_tb;
     plan_bit_neighbours();
     plan_member_probes();
     plan_crc_targets();
+    plan_read_bits();
     plan_set(SET_TRAFFIC, 0);
     plan_counters_settled();
+  endfunction
+
+  // Every read bit of every macro at 0 and at 1 in every pipe and lane. A
+  // stuck bit then corrects one of these clean words, which shows as err 01.
+  // The words are the all-zero and all-one data and, for the action words,
+  // data 1, which sets the two check bits that the all-one data leaves
+  // clear. The all-one data sets the reserved bits too, which are ignored.
+  localparam int READ_RANGE = 40;
+  localparam int READ_WIDE_RANGE = 41;
+  localparam logic [15:0] READ_USID = 16'h6000;
+  localparam logic [15:0] READ_WIDE_USID = 16'h6400;
+  localparam logic [26:0] READ_ACTIONS [3] = '{27'h0, 27'h7FF_FFFF, 27'h1};
+  localparam logic [25:0] READ_MEMBERS [2] = '{26'h0, 26'h3FF_FFFF};
+
+  function automatic int read_local(int macro, int word);
+    return 256 * macro + 'hB0 + word;
+  endfunction
+
+  function automatic int read_member(int quarter, int word);
+    return 256 * quarter + 'hA0 + word;
+  endfunction
+
+  function automatic int read_xconnect(int quarter, int word);
+    return 256 * quarter + 'hC0 + word;
+  endfunction
+
+  function automatic void plan_read_bits();
+    logic [33:0] action_or;
+    logic [33:0] action_and;
+    logic [31:0] member_or;
+    logic [31:0] member_and;
+    action_or = '0;
+    action_and = '1;
+    foreach (READ_ACTIONS[j]) begin
+      action_or |= encode_action(READ_ACTIONS[j]);
+      action_and &= encode_action(READ_ACTIONS[j]);
+    end
+    member_or = '0;
+    member_and = '1;
+    foreach (READ_MEMBERS[j]) begin
+      member_or |= encode_member(READ_MEMBERS[j]);
+      member_and &= encode_member(READ_MEMBERS[j]);
+    end
+    if (action_or !== '1 || action_and !== '0 || member_or !== '1 || member_and !== '0) begin
+      fail("bench: the read words leave a codeword bit at one value");
+    end
+
+    for (int q = 0; q < 4; q++) begin
+      foreach (READ_ACTIONS[j]) begin
+        plan_update(TABLE_LOCAL, 10'(read_local(q, j)), 44'(READ_ACTIONS[j]));
+      end
+      foreach (READ_MEMBERS[j]) begin
+        plan_update(TABLE_MEMBER, 10'(read_member(q, j)), 44'(READ_MEMBERS[j]));
+        plan_update(TABLE_LOCAL, 10'(read_xconnect(q, j)), action_word(1, 2'd2, xconnect_param(1, read_member(q, j))));
+      end
+    end
+    for (int w = 0; w < 2; w++) begin
+      foreach (READ_ACTIONS[j]) begin
+        plan_update(TABLE_WIDE, 10'(read_local(w, j)), 44'(READ_ACTIONS[j]));
+      end
+    end
+    plan_update(TABLE_RANGE, READ_RANGE, range_word(1, 0, 0, READ_USID, READ_USID + 16'h03FF));
+    plan_update(TABLE_RANGE, READ_WIDE_RANGE, range_word(1, 1, 0, READ_WIDE_USID, READ_WIDE_USID));
+    plan(S_SETTLE);
+    plan_call(CALL_DIRECTED_READS);
+    plan(S_WAIT, 60);
+  endfunction
+
+  function automatic void directed_reads();
+    logic [31:0] prefix;
+    for (int k = 0; k < 4; k++) begin
+      prefix = (k % 2) ? BLOCK_A : BLOCK_B;
+      for (int q = 0; q < 4; q++) begin
+        foreach (READ_ACTIONS[j]) begin
+          add_directed(k, make_dst(prefix, READ_USID + 16'(read_local(q, j)), 16'($urandom())), 16'($urandom()));
+        end
+        foreach (READ_MEMBERS[j]) begin
+          add_directed(k, make_dst(prefix, READ_USID + 16'(read_xconnect(q, j)), 16'($urandom())), 16'($urandom()));
+        end
+      end
+      for (int w = 0; w < 2; w++) begin
+        foreach (READ_ACTIONS[j]) begin
+          add_directed(k, make_dst(prefix, READ_WIDE_USID, {7'($urandom()), 9'(read_local(w, j))}), 16'($urandom()));
+        end
+      end
+    end
   endfunction
 
   // A centre entry and eight neighbours, each one index bit away, in one
@@ -2621,6 +2766,7 @@ module usid_tb;
   // and the probes must still return the old words.
   function automatic void plan_scan_shift();
     int member;
+    int shift_cycles;
     plan_member_probes();
     plan_set(SET_HOLD, 1);
     for (int q = 0; q < 4; q++) begin
@@ -2630,16 +2776,31 @@ module usid_tb;
     plan_update(TABLE_LOCAL, 10'(PROBE_LOCAL + 2), action_word(1, 2'd1, 21'h00CAFE));
     plan(S_WAIT, 30);
     plan(S_AHB_SETTLE);
-    plan(S_SCAN, 1);
-    plan_set(SET_HOLD, 0);
-    plan(S_WAIT, 100);
 
-    // Grants stop 30 cycles ahead of the fall of scan_en, so that the last
-    // write granted has passed its macro while the chip enable is still held
-    plan_set(SET_HOLD, 1);
-    plan(S_WAIT, 30);
+    // Both clocks run at the shift period from twelve cycles before scan_en
+    // rises until twelve cycles after it falls
+    plan(S_CLOCKS, SHIFT_PERIOD_PS);
+    plan(S_WAIT, 12);
+    plan(S_SCAN, 1);
+
+    // +scan_en_cycles=N drops scan_en after N cycles with no grant given,
+    // which is how the scan_en hold check is shown to fail
+    if ($value$plusargs("scan_en_cycles=%d", shift_cycles)) begin
+      plan(S_WAIT, shift_cycles);
+    end else begin
+      plan_set(SET_HOLD, 0);
+      plan(S_WAIT, 100);
+
+      // Grants stop 30 cycles ahead of the fall of scan_en, so that the
+      // last write granted has passed its macro while the chip enable is
+      // still held
+      plan_set(SET_HOLD, 1);
+      plan(S_WAIT, 30);
+    end
     plan(S_SCAN, 0);
     plan_set(SET_HOLD, 0);
+    plan(S_WAIT, 12);
+    plan(S_CLOCKS, 0);
     plan(S_WAIT, 3);
     plan(S_BOTH_RESETS);
     plan_blocks();
@@ -2728,8 +2889,179 @@ module usid_tb;
     end
     plan(S_SETTLE);
     plan(S_WAIT, 60);
+    plan_range_bounds();
     plan_set(SET_TRAFFIC, 0);
     plan_counters_settled();
+  endfunction
+
+  // Range bounds in four passes: A one micro-SID V, B the same invalid, C the
+  // complement of V, D random lo and width (tb/README.rst). V mod 4 is 1 or
+  // 2, so that between A and C lo - 1 has every bit clear once and hi + 1
+  // every bit set once. Ranges stay one micro-SID apart, so no other range
+  // covers the neighbour of a bound.
+  localparam int BOUND_FIRST = 496;
+  localparam int BOUND_LAST = 526;
+  localparam int BOUND_PASSES = 4;
+
+  template_t bound_templates [BOUND_PASSES][$];
+
+  function automatic bit bound_clear(int lo, int hi, int los [$], int his [$]);
+    if (lo < 2 || hi > 16'hFFFD) begin
+      return 0;
+    end
+    // Clear of the nested ranges, which are still live while pass A is written
+    if (lo <= 16'h30FF && hi >= 16'h2F00) begin
+      return 0;
+    end
+    foreach (los[i]) begin
+      if (hi + 2 > los[i] && his[i] + 2 > lo) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // A wide range reads (base + argument) mod 512, so the argument is solved
+  // for one of the written wide entries 100 to 103, with random upper bits
+  function automatic logic [15:0] wide_argument(int base, int r);
+    return {7'($urandom()), 9'(100 + r % 4 - base)};
+  endfunction
+
+  function automatic void bound_probe(int pass, bit wide, int usid, logic [15:0] argument, int r);
+    template_t t;
+    logic [31:0] prefix;
+    case ((r + usid) % 4)
+      0: prefix = BLOCK_A;
+      1: prefix = BLOCK_B;
+      2: prefix = BLOCK_C;
+      default: prefix = BLOCK_D;
+    endcase
+    t.dst = make_dst(prefix, 16'(usid), argument);
+    t.mask = wide ? {64'h0, {64{1'b1}}} : {48'h0, {80{1'b1}}};
+    t.random_key = 1;
+    t.key = '0;
+    bound_templates[pass].push_back(t);
+  endfunction
+
+  function automatic void plan_bound_pass(int pass);
+    plan(S_SETTLE);
+    plan(S_WAIT, 20);
+    plan_call(CALL_DIRECTED_BOUNDS, pass);
+    plan(S_WAIT, bound_templates[pass].size() + 40);
+  endfunction
+
+  function automatic void plan_range_bounds();
+    int value [NUM_RANGES];
+    int local_base [NUM_RANGES];
+    int wide_base [NUM_RANGES];
+    logic [15:0] argument [NUM_RANGES];
+    logic [15:0] complement_argument [NUM_RANGES];
+    int los [$];
+    int his [$];
+    int lo;
+    int hi;
+    int width;
+    int base;
+    int bases [NUM_RANGES];
+    bit wide;
+    logic [15:0] pass_argument;
+
+    // Entries 496 to 526 lie about 511, so a base b and its partner 1022 - b
+    // both fall among them, and the stored offsets of passes A and C are
+    // each other's complement
+    for (int e = BOUND_FIRST; e <= BOUND_LAST; e++) begin
+      case (e % 3)
+        0: plan_update(TABLE_LOCAL, 10'(e), action_word(1, 2'd0, 21'(16'h7000 + e)));
+        1: plan_update(TABLE_LOCAL, 10'(e), action_word(1, 2'd1, 21'(16'h7400 + e)));
+        default: plan_update(TABLE_LOCAL, 10'(e), action_word(1, 2'd2, xconnect_param(4, MEMBER_A)));
+      endcase
+    end
+    plan(S_SETTLE);
+
+    // Passes A to C
+    for (int r = 0; r < NUM_RANGES; r++) begin
+      do begin
+        value[r] = ($urandom_range(16'hFFFF) & ~3) | (1 + $urandom_range(1));
+      end while (!bound_clear(value[r], value[r], los, his));
+      los.push_back(value[r]);
+      his.push_back(value[r]);
+      local_base[r] = BOUND_FIRST + $urandom_range(BOUND_LAST - BOUND_FIRST);
+      wide_base[r] = $urandom_range(1023);
+      argument[r] = wide_argument(wide_base[r], r);
+      complement_argument[r] = wide_argument(wide_base[r] ^ 1023, r);
+      wide = (r % 4 == 3);
+      for (int d = -1; d <= 1; d++) begin
+        bound_probe(0, wide, value[r] + d, argument[r], r);
+        bound_probe(1, wide, value[r] + d, argument[r], r);
+        bound_probe(2, wide, 16'(~value[r]) + d, complement_argument[r], r);
+      end
+    end
+    for (int pass = 0; pass < 3; pass++) begin
+      plan_call(CALL_POOL_BOUNDS, pass);
+      plan_set(SET_TRAFFIC, 100);
+      for (int r = 0; r < NUM_RANGES; r++) begin
+        wide = (r % 4 == 3);
+        if (pass == 2) begin
+          base = wide ? wide_base[r] ^ 1023 : 1022 - local_base[r];
+          lo = 16'(~value[r]);
+        end else begin
+          base = wide ? wide_base[r] : local_base[r];
+          lo = value[r];
+        end
+        plan_update(TABLE_RANGE, 10'(r), range_word(pass != 1, wide, base, 16'(lo), 16'(lo)));
+      end
+      plan_bound_pass(pass);
+    end
+
+    // Pass D
+    los.delete();
+    his.delete();
+    for (int r = 0; r < NUM_RANGES; r++) begin
+      width = (r % 6 == 0) ? 1 : 1 + $urandom_range(15);
+      do begin
+        lo = $urandom_range(16'hFFFF);
+        hi = lo + width - 1;
+      end while (!bound_clear(lo, hi, los, his));
+      los.push_back(lo);
+      his.push_back(hi);
+      wide = (r % 4 == 1);
+      base = wide ? $urandom_range(1023) : BOUND_FIRST + $urandom_range(BOUND_LAST - BOUND_FIRST + 1 - width);
+      bases[r] = base;
+      pass_argument = wide ? wide_argument(base, r) : 16'($urandom());
+      bound_probe(3, wide, lo - 1, pass_argument, r);
+      bound_probe(3, wide, lo, pass_argument, r);
+      if (width > 2) begin
+        bound_probe(3, wide, lo + width / 2, pass_argument, r);
+      end
+      if (width > 1) begin
+        bound_probe(3, wide, hi, pass_argument, r);
+      end
+      bound_probe(3, wide, hi + 1, pass_argument, r);
+    end
+    plan_call(CALL_POOL_BOUNDS, 3);
+    for (int r = 0; r < NUM_RANGES; r++) begin
+      plan_update(TABLE_RANGE, 10'(r), range_word(1, r % 4 == 1, bases[r], 16'(los[r]), 16'(his[r])));
+    end
+    plan_bound_pass(3);
+  endfunction
+
+  function automatic void pool_bounds(int pass);
+    pool.delete();
+    foreach (bound_templates[pass][i]) begin
+      pool.push_back(bound_templates[pass][i]);
+    end
+  endfunction
+
+  // Every probe of a pass once in every pipe, each pipe starting a quarter
+  // further along the list
+  function automatic void directed_bounds(int pass);
+    int count;
+    count = bound_templates[pass].size();
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < count; i++) begin
+        directed[k].push_back(make_header(bound_templates[pass][(i + k * count / 4) % count]));
+      end
+    end
   endfunction
 
   function automatic void plan_single_ranges(logic [15:0] first, int turn, int bases [5]);
@@ -2992,6 +3324,9 @@ module usid_tb;
     plan(S_AHB_SETTLE);
     execute();
 
+    if (scan_en_edges < SCAN_EN_HOLD) begin
+      fail($sformatf("scan_en changed %0d core cycles before the end of the run", scan_en_edges));
+    end
     if (fallbacks > 0) begin
       $display("note: %0d headers fell back to a plain miss", fallbacks);
     end
