@@ -664,6 +664,31 @@ result, the counters, ``irq`` and the AHB responses with the model. The run
 named workload holds all four pipes at one header per cycle and reports
 the lookup rate and the latency.
 
+The block is signed off when one ``make signoff`` from a clean checkout
+passes. It lays out the pipe, the ECMP partition and the top to GDS with
+their views, runs a whole sign-off of each level, and then the checks that
+sign-off does not make:
+
+* a scan shift simulation of each routed level, which shifts a pattern
+  through every chain and compares what comes out
+* a four-state simulation of the RTL and of the routed top, in which no
+  control output may be unknown once both resets have ended
+* the floorplan and scan targets on every placed level: starting
+  utilization, keep-outs, pin edges and layers, macro orientation, chain
+  count and length, routing layers, the top's aspect ratio and channel
+  widths, and the SLVT share
+* flat timing of the routed top with every partition's netlist and
+  parasitics, in both modes at SS and FF, which must show no violation on
+  any path, including every path across a partition edge, hold each
+  level's port registers within 30 ps of the block's mean clock arrival
+  (sign-off's own bar for one level), and keep every level's SLVT share
+  at 25% or less
+
+A check that cannot run, or whose report is missing, fails the target.
+CI runs the function checks, the pipe's flow through global placement
+with its equivalence check, early sign-off of every placed level and the
+target check on every landing.
+
 RTL freeze
 ----------
 
