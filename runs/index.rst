@@ -209,3 +209,14 @@ a record beside this table.
      - 
      - 
      - 027-flat-timing
+   * - 029
+     - usid_pipe
+     - routing and sign-off timing (029a, 029b with the tree stage's hold
+       margin at 0 and -5 ps; 029e with the routing stage's fix)
+     - 029a +2.5, 029b +3.9, 029e +8.5
+     - 0
+     - 029e +6.1 (FF)
+     - 0
+     - 0
+     - 5,378
+     - 029-pipe-port-paths
