@@ -46,6 +46,34 @@ in each pipe, ``NUM_RANGES`` in ``usid_pkg``, is the sizing parameter
 levels stay well under their estimates: about 63,500 cells in all after
 synthesis and 75,500 after placement, against 112,000.
 
+The first full pass to GDS (runs 025 and 026) replaces those estimates with
+the planned sizes below, which later runs are compared with. Nothing is
+added to reach a size and nothing is cut to stay under one.
+
+.. list-table:: Planned cells after routing (fillers, taps and macros not counted)
+   :header-rows: 1
+
+   * - Level
+     - After synthesis
+     - After routing
+     - Run
+   * - ``usid_pipe``, each of four
+     - 11,700
+     - 16,300
+     - 025
+   * - ``usid_ecmp``
+     - 13,200
+     - 18,600
+     - 025
+   * - ``usid_top``, own logic
+     - 3,500
+     - 8,200
+     - 026
+   * - block
+     - 63,500
+     - 92,100
+     - 025, 026
+
 Normal operation
 ----------------
 
