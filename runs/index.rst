@@ -209,6 +209,16 @@ a record beside this table.
      - 
      - 
      - 027-flat-timing
+   * - 028
+     - all
+     - hand-off constraints, standalone timing against runs 025 and 026
+     - pipe +0.8, ECMP +21.4, top +20.5
+     - 
+     - pipe +5.0, ECMP +10.0, top +9.5 (FF)
+     - 
+     - 
+     - 
+     - 028-handoff-constraints
    * - 029
      - usid_pipe
      - routing and sign-off timing (029a, 029b with the tree stage's hold
