@@ -411,7 +411,7 @@ random contents.
    * - ``UPD_PUSH`` to a full queue
      - ERROR with no wait state; nothing is queued
    * - ``UPD_PUSH`` or core-domain access while the core is in reset
-     - ERROR; nothing is queued or changed
+     - ERROR with no wait state; nothing is queued or changed
    * - core-domain access that the core reset interrupts
      - ERROR, once the handshake has ended
    * - write to ``ID``, ``STATUS`` or a counter
@@ -435,7 +435,10 @@ table code arrives with the write data and is checked in that cycle, so that
 no input reaches ``hreadyout`` or ``hresp`` through logic. "The core is in reset" is the
 ``STATUS`` bit 2 view: it rises within three ``clk_ahb`` cycles of
 ``rst_core_n`` falling, ahead of the core logic, and falls only after the
-core logic has left reset.
+core logic has left reset. The slave checks this view in the address phase
+and refuses at once, without starting a handshake. An access whose address
+phase came just before the view rose is an interrupted one instead, and its
+ERROR follows the wait states of its handshake.
 
 The queue holds eight entries and keeps their order. Its full and empty
 flags, as the AHB side sees them, may lag the core side by a few cycles, so

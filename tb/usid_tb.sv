@@ -1161,6 +1161,13 @@ module usid_tb;
     if (core_access && !resp && waits == 0) begin
       fail($sformatf("AHB access 0x%03h: served with no handshake", x.addr));
     end
+
+    // The slave refuses in the address phase while the core is in reset, so
+    // no handshake starts and the ERROR follows with no wait state
+    if (resp && refuse_at_address == 1 && waits != 0 && (core_access || (offset == REG_PUSH && x.write))) begin
+      fail($sformatf("AHB %s 0x%03h: refused during core reset after %0d wait states, expected none",
+                     x.write ? "write" : "read", x.addr, waits));
+    end
     if (core_access && !resp) begin
       wait_min = (waits < wait_min) ? waits : wait_min;
       wait_max = (waits > wait_max) ? waits : wait_max;
@@ -3138,6 +3145,22 @@ module usid_tb;
     plan_ahb(0, REG_STATUS, 0, 0, 32'h8, 32'h8, "irq did not rise again after the AHB reset");
     plan_ahb(1, REG_IRQ_CLEAR, 0, 0);
     plan(S_WAIT, 20);
+
+    // AHB reset alone with the queue empty and no entry held. Two pops since
+    // the last reset leave the read pointer at 2, so the queue's core half
+    // must offer nothing while it is held, or the sequencer pops a stale entry.
+    plan_update(TABLE_LOCAL, 1, action_word(1, 2'd1, 21'h00BEEF));
+    plan(S_SETTLE);
+    plan(S_AHB_SETTLE);
+    plan(S_AHB_FALL);
+    plan(S_DELAY_NS, 40);
+    plan(S_AHB_RISE);
+    plan(S_WAIT, 40);
+
+    // The queue starts again from zero
+    plan_update(TABLE_LOCAL, 4, action_word(1, 2'd2, xconnect_param(0, MEMBER_C)));
+    plan(S_SETTLE);
+    plan(S_WAIT, 40);
     plan_set(SET_TRAFFIC, 0);
     plan_counters_settled();
   endfunction
