@@ -38,7 +38,7 @@ usid_top,bench_latency_max_cycles,16
 usid_top,bench_latency_min_cycles,16
 usid_top,bench_lookups_per_cycle,4
 usid_top,bench_update_lookups_per_cycle,3.799
-usid_top,cell_area_um2,977.924
+usid_top,cell_area_um2,937.654
 usid_top,core_area_um2,61394.4
 usid_top,die_area_um2,61394.4
 usid_top,excepted_endpoints,436
@@ -51,4 +51,4 @@ usid_top,power_mw,274.38
 usid_top,setup_slack_ns,0.020564
 usid_top,synth_cells,3494
 usid_top,timed_endpoints,10568
-usid_top,wire_length_um,79396.1
+usid_top,wire_length_um,81345.5
