@@ -77,7 +77,7 @@ $(BUILD)/usid_$(1)/gds/usid_$(1).gds: $(BUILD)/usid_$(1)/route/route.def flow/gd
 
 $(BUILD)/usid_$(1)/route/route.png: $(BUILD)/usid_$(1)/route/route.def flow/picture.tcl
 	@echo "picture usid_$(1) routed"
-	@QT_QPA_PLATFORM=offscreen DEF=$$< PNG=$$@ RESOLUTION=0.2 MACROS="$(call design_macros,usid_$(1))" \
+	@QT_QPA_PLATFORM=offscreen DEF=$$< PNG=$$@ RESOLUTION=0.12 MACROS="$(call design_macros,usid_$(1))" \
 	    openroad -no_splash -exit flow/picture.tcl > $$(@D)/picture.log 2>&1 || { tail -5 $$(@D)/picture.log; exit 1; }
 
 # Sign-off of the routed partition, one whole run at a time

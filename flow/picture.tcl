@@ -20,7 +20,7 @@ foreach control {"Nets/Power" "Nets/Ground" "Misc/Instances/Pins" "Misc/Instance
 }
 lappend options -display_option [list "Misc/Instances/Names" true]
 
-# um per pixel: fine for the placement, coarser for the small routed picture
+# um per pixel: fine for the placement, coarser for the routed picture, where the macro names still fit
 set resolution 0.05
 if {[info exists ::env(RESOLUTION)]} {
   set resolution $::env(RESOLUTION)
