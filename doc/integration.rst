@@ -20,7 +20,7 @@ Outline and pins
 ----------------
 
 The block is 247.968 x 247.590 um (61,394 um\ :sup:`2`, aspect 1.002), and
-its die and core are the same box (run 026). The four pipes are stacked
+its die and core are the same box (run 031). The four pipes are stacked
 along the west edge with pipe 0 at the north, the ECMP column stands along
 the east edge from x = 178.416 um, and the top's own logic fills the strip
 above y = 233.28 um. The south edge has no pins.
@@ -59,7 +59,7 @@ above y = 233.28 um. The south edge has no pins.
      - x = 174.3 um, above the central channel
 
 Every pin is 0.2 um deep at the die edge. The positions given here are
-those of the layout signed off in run 026, which has 2,237 signal pins in
+those of the layout signed off in run 031, which has 2,237 signal pins in
 all, and the place of each pin is listed in Pin orders.
 
 The block was built and signed off in R0. A mirrored placement (MX, MY or
@@ -117,7 +117,7 @@ GDS of a level is not the one that its sign-off ran on.
      - Every pin of every level, by edge
    * - Flat timing reports
      - SS and FF, func and shift
-     - The whole block timed flat (run 027), with a summary by crossing
+     - The whole block timed flat (run 031), with a summary by crossing
 
 ``make budgets`` writes the Port budgets table and ``make pin-orders``
 writes Pin orders, both from the same sources as the hand-off.
@@ -160,61 +160,67 @@ Insertion delay
 
 Each partition is built to a mean register arrival of 220 ps at SS and
 135 ps at FF (Partition floorplans, section Clock tree), and the pipe's
-sign-off reads 209.7, 155.6 and 125.1 ps at SS, TT and FF (run 025). The
+sign-off reads 209.6, 155.6 and 125.2 ps at SS, TT and FF (run 031). The
 top feeds the five partitions over branches of equal delay and delays its
-own registers to match them. On the layout signed off in run 026, the
-flow's last stage measured the partitions' registers at 363.1 ps on average
-and the top's at 363.4 ps at SS, and at 217.5 and 211.1 ps at FF.
+own registers to match them. On the layout signed off in run 031, the
+flow's last stage measured the partitions' registers at 365.5 ps on average
+and the top's at 371.9 ps at SS, and at 218.7 and 215.7 ps at FF. Those
+partition figures come from the partitions' timing views. Flat timing of
+the same layout reads the partitions' port registers at 342.5 to 349.0 ps
+at SS, about 19 ps earlier, and within 5 ps of the views at FF. Every path
+across a partition edge was timed flat and passes, but the cause of the gap
+is not established (run 030), so the views' clock latency at SS should be
+taken as about 20 ps pessimistic for paths that end inside a partition.
 
 .. list-table:: Clock arrival at the block's registers, ps
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean arrival (run 026)
+     - Mean arrival (run 031)
      - Liberty clock tree path, least to most
    * - ``clk_core``
      - SS
-     - 360.1
-     - 313.8 to 393.0
+     - 367.6
+     - 318.8 to 394.1
    * - ``clk_core``
      - TT
-     - 264.9
-     - 234.6 to 292.6
+     - 270.3
+     - 238.9 to 293.3
    * - ``clk_core``
      - FF
-     - 209.7
-     - 189.8 to 235.5
+     - 213.7
+     - 193.1 to 236.2
    * - ``clk_ahb``
      - SS
-     - 100.4
-     - 76.1 to 85.1
+     - 99.1
+     - 76.5 to 85.2
    * - ``clk_ahb``
      - TT
-     - 72.6
-     - 56.8 to 63.5
+     - 71.8
+     - 56.6 to 63.6
    * - ``clk_ahb``
      - FF
-     - 57.0
-     - 46.0 to 51.4
+     - 56.4
+     - 45.5 to 51.4
 
 The mean arrivals are sign-off's, measured from the input of the BUFx2 that
 the constraints put in front of each clock pin. The tree paths are those of
 the Liberty views of the same layout, measured from the pin at the smallest
 input slew, and they span the earliest to the latest register with the
-derates. The registers at the block's ports lie within 2.2 ps of the mean
-on ``clk_core`` and 1.4 ps on ``clk_ahb``, and the clock slew at TT is at
-most 25.8 ps (run 026).
+derates. The registers at the block's ports lie within 0.9 ps of the mean
+on ``clk_core`` and 1.8 ps on ``clk_ahb``, and the clock slew at TT is at
+most 25.8 ps (run 031).
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip must therefore balance the
 parser's launching registers, the next stage's capturing registers and the
 AHB master to that mean, which means that the clock reaches the block's
-``clk_core`` pin about 360 ps earlier at SS than it reaches those
+``clk_core`` pin about 370 ps earlier at SS than it reaches those
 registers. Any skew left between them comes out of the margins in section
-Port budgets. For example, a parser clocked 10 ps ahead of the block's
-mean would break hold on the header inputs at FF, which have 5.4 ps flat
-(run 027).
+Port budgets. For example, a parser clocked 3 ps ahead of the block's
+mean would break hold on the header inputs at FF, which have 2.8 ps flat
+(run 031).
 
 Resets
 ------
@@ -238,7 +244,7 @@ go on under an AHB reset alone. What each reset clears is in the
 specification, section Resets.
 
 The raw reset pins are timed only to the first synchronizer stage, with a
-maximum delay of 889 ps and no hold check (slack +664.0 ps at SS, run 026).
+maximum delay of 889 ps and no hold check (slack +669.1 ps at SS, run 031).
 
 After power-up, both resets are applied. The SRAMs start with random
 contents, so software must write every local, wide and member entry before
@@ -258,12 +264,12 @@ outstanding, requests are at least 16 cycles apart, and a grant with no
 request outstanding is ignored. ``bubble_req`` is low during a core reset,
 and the reset forgets an outstanding request. Updates cost at most one slot
 in 16. The testbench measured 4.0 lookups per cycle, and 3.80
-with updates at the full rate (run 026).
+with updates at the full rate (run 030).
 
 A header sampled with ``hdrk_valid`` high at the edge that ends cycle t
 gives its result on ``resk_*`` in cycle t + 16, with ``resk_valid`` high,
 whatever the action. The testbench measured 16 cycles for every result
-(run 026). Results come out in header order with no back-pressure. While
+(run 030). Results come out in header order with no back-pressure. While
 ``resk_valid`` is low, the other result outputs hold the last valid result.
 The handshake, the outcomes and the registers are given in full in the
 interface specification.
@@ -292,49 +298,49 @@ The slacks are those that the block leaves inside its own share.
      - ``clk_core``
      - 580 in (0)
      - 282 (top wire 60, pipe 222)
-     - +20.6 (run 026), +30.5 flat (run 027)
-     - +9.5 (run 026), +5.4 flat (run 027)
+     - +29.5, +48.3 flat
+     - +10.6, +2.8 flat
    * - ``bubble_gnt``
      - ``clk_core``
      - 580 in (0)
      - 282
-     - +74.2
-     - +19.4
+     - +63.4
+     - +20.9
    * - ``bubble_req``
      - ``clk_core``
      - 580 out (0)
      - 282
-     - +119.9
-     - +59.3
+     - +123.4
+     - +56.6
    * - ``resk_*``
      - ``clk_core``
      - 440 out (0)
      - 422 (pipe 160, channel 10, ECMP 120, east column 60, margin 72)
-     - +178.7
-     - +81.9
+     - +217.0
+     - +66.9
    * - AHB inputs
      - ``clk_ahb``
      - 900 in (0)
      - 1,040
-     - +460.1
-     - +12.6
+     - +476.4
+     - +12.1
    * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``irq``
      - ``clk_ahb``
      - 900 out (0)
      - 1,040
-     - +577.5
-     - +66.1
+     - +531.2
+     - +87.0
    * - ``scan_in``, ``scan_out``
      - each chain's clock
      - 100 in and out (0)
      - 762 on ``clk_core``, 1,840 on ``clk_ahb``
-     - +140.8
-     - +20.8
+     - +136.9
+     - +14.8
    * - ``rst_core_n``, ``rst_ahb_n``
      - none
      - 
      - 889 to the first synchronizer stage
-     - +664.0
+     - +669.1
      - not checked
    * - ``scan_en``
      - none
@@ -343,24 +349,29 @@ The slacks are those that the block leaves inside its own share.
      - not timed
      - not timed
 
-Slacks without a run are from the top's sign-off, run 026. In shift mode
-the scan ports get 5 ns each way, half the 10 ns period, and the other
-ports keep their function mode delays. ``scan_in[47:0]`` and
-``scan_out[47:0]`` are timed on ``clk_core``, bits 49 and 48 on
-``clk_ahb``.
+Slacks are from the top's sign-off in run 031, and those marked flat are
+from flat timing on the same layout. In shift mode the scan ports get 5 ns
+each way, half the 10 ns period, and the other ports keep their function
+mode delays. ``scan_in[47:0]`` and ``scan_out[47:0]`` are timed on
+``clk_core``, bits 49 and 48 on ``clk_ahb``.
 
 The thinnest margins are on the header inputs. Their setup slack rests on
-the pipe's 222 ps share, where the pipe alone reads +0.9 ps (run 025), and
-their hold at FF rests on the minimum delay of 0. The budgets of every
-level, the partitions' included, are in the generated Port budgets table.
+the pipe's 222 ps share, where the pipe alone reads +8.5 ps (run 031). The
+pipe's header paths carry less hold padding than in run 025, which bought
+that setup margin at SS (run 029), and their hold at FF is now +6.1 ps in
+the pipe alone and +2.8 ps flat (``hdr3_key[60]`` into ``u_pipe3``'s S1).
+That is the thinnest hold in the block. It rests on the minimum delay of 0,
+so the 2.8 ps are also the chip's own hold margin at the header pins, and
+any skew that clocks the parser ahead of the block's mean comes out of
+them. The budgets of every level, the partitions' included, are in the
+generated Port budgets table.
 
 Power
 -----
 
 The block has one supply, VDD at 0.7 V, and its ground VSS. It draws
-274.4 mW at TT on the testbench's workload (run 026), nearly all of it in
-the partitions (43.3 mW in each pipe and 98.4 mW in the ECMP partition,
-run 025).
+274.2 mW at TT on the testbench's workload (run 031), nearly all of it in
+the partitions (43.2 mW in each pipe and 98.4 mW in the ECMP partition).
 
 Each partition has rails on M1 and M2 and straps on M5 and M6 every
 5.4 um, and its M6 straps are its supply pins. The top has rails in its
@@ -378,7 +389,7 @@ centred on the die. That is 8 x 8 sites, 32 bumps on each net, with the
 first at (18.984, 18.795) um and VDD wherever the column and row numbers
 add up to an even number, so the south-west bump is VDD. The block's supply
 pins are the pieces of its M9 straps under each pad, 84 for each net
-(run 026). The
+(run 031). The
 abstract also shows the ends of the M8 straps and of the M1 and M2 rails at
 the die edge as supply pin shapes, but the analysis takes no current
 through them, so the chip should not count on them.
@@ -409,13 +420,13 @@ carries about 11.5 mA, and the drop in the top's grid grows with the pitch
    * - 30 um, 14 um, final partitions
      - 1.18
      - 1.10
-     - 026
+     - 031
 
 The trials of run 024 used the partitions' power of an earlier layout, and
-run 026 repeated the 30 um figures on the final partitions. The chip must
+run 031 repeated the 30 um figures on the final partitions. The chip must
 provide the 30 um array over the block. A coarser array would need a
 thicker top metal than M9. The worst points are at the middle of the pipes,
-in pipe 3 on VDD and pipe 0 on VSS (run 026).
+in pipe 3 on VDD and pipe 0 on VSS (run 031).
 
 Drop budget
 ~~~~~~~~~~~
@@ -437,25 +448,25 @@ supply.
      - 0.5
      - 0.472
      - 0.449
-     - 025
+     - 031
    * - ECMP partition
      - 0.5
      - 0.360
      - 0.315
-     - 025
+     - 031
    * - top grid, bumps to partition pins
      - 1.5
      - 1.18
      - 1.10
-     - 026
+     - 031
    * - block, worst partition and top grid
      - 2.0
      - 1.65
      - 1.55
-     - 025, 026
+     - 031
    * - left of 2%
      - 0
-     - 0.35 (2.4 mV)
+     - 0.35 (2.5 mV)
      - 0.45 (3.1 mV)
      - 
 
@@ -488,8 +499,8 @@ Routing layers
      - nothing
      - supply mesh, bump pads on M9
 
-The top's signals run on M2 to M7, with 18.1 mm of its 79.4 mm of wire on
-M7 and none on M1, M8 or M9 (run 026). The ``clk_core`` trunk runs down the
+The top's signals run on M2 to M7, with 18.3 mm of its 81.3 mm of wire on
+M7 and none on M1, M8 or M9 (run 031). The ``clk_core`` trunk runs down the
 central channel on M7, 0.16 um wide with 0.144 um spacing (run 020).
 
 The abstract obstructs M8 and M9 over nearly the whole die, and M1 to M7
@@ -536,12 +547,12 @@ were stitched by location after placement.
      - ``clk_ahb``
      - 282 and 281
 
-The flop counts are from the scan shift simulation of the routed block.
-In shift mode both clocks run at 100 MHz, so loading the longest chain
-takes 557 cycles, or 5.57 us. Every ASAP7 scan flop has only a QN output,
-so each chain inverts at every stage, and a chain's ``scan_out`` can carry
-its data inverted. The chain lists that the layout writes for each level
-give the parity of each chain.
+The flop counts are from the scan shift simulation of the routed block
+(run 030). In shift mode both clocks run at 100 MHz, so loading the longest
+chain takes 557 cycles, or 5.57 us. Every ASAP7 scan flop has only a QN
+output, so each chain inverts at every stage, and a chain's ``scan_out`` can
+carry its data inverted. The chain lists that the layout writes for each
+level give the parity of each chain.
 
 ``scan_en`` is a static mode signal, not a timed functional one. Sign-off
 holds it at 0 in function mode and at 1 in shift mode by case analysis, so
@@ -576,37 +587,36 @@ What was checked
 
 Checked:
 
-- Whole sign-off of each level, all passing. The pipe and the ECMP
-  partition passed in run 025, and the top, on the partitions' routed views
-  and GDS, in run 026.
-  Setup slack at SS is +0.9 ps in the pipe, +21.4 ps in the ECMP partition
-  and +20.6 ps at the top. Hold slack at FF is +5.0, +10.1 and +9.5 ps.
+- Whole sign-off of each level, all passing in run 031, the top on the
+  partitions' routed views and GDS.
+  Setup slack at SS is +8.5 ps in the pipe, +21.4 ps in the ECMP partition
+  and +29.5 ps at the top. Hold slack at FF is +6.1, +10.1 and +10.6 ps.
   The router left no marker at any level, and DRC and LVS pass within the
   limits below.
 - Flat timing of the whole block at SS and FF in both modes, on the
-  signed-off netlists and their parasitics (run 027). The worst setup slack
-  is +30.5 ps at SS and the worst hold slack +5.0 ps at FF, and every
-  crossing of a partition edge passes.
+  signed-off netlists and their parasitics (run 031). The worst setup slack
+  is +31.3 ps at SS, and the worst hold slack is +2.8 ps at FF on the header
+  crossing into ``u_pipe3``. Every crossing of a partition edge passes.
 - Static drop at every level, against 0.5% in the partitions and 1.5% in
-  the top's grid (runs 025 and 026).
+  the top's grid (run 031).
 - Function, by the self-checking testbench against the reference model, on
-  the RTL and on the routed netlists (run 026). It covers the lookup rate,
-  the 16-cycle latency, updates, both resets, and shift mode followed by
-  both resets.
+  the RTL and on the routed netlists (run 030). It covers the lookup rate,
+  the 16-cycle latency, updates, both resets, and shift mode at the 10 ns
+  shift period followed by both resets.
 - Equivalence of each level's netlist with its RTL, with ``scan_en`` at 0
-  (runs 025 and 026). In the pipe, 26 of 17,369 compare points rest on
-  20,000 random cycles rather than a proof (run 025).
-- The clock domain crossings at the top, by structure (run 026). Gray
+  (run 031). In the pipe, 26 of 17,369 compare points rest on 20,000
+  random cycles rather than a proof, and in the ECMP partition 296 of
+  10,408.
+- The clock domain crossings at the top, by structure (run 031). Gray
   coding and data stability are left to the testbench.
 - The scan shift simulation, which shifts a pattern through all 50 chains
-  of the routed block and checks each chain's length and parity.
+  of the routed block and checks each chain's length and parity (run 030).
 - The four-state reset check, which starts the block with every register
   unknown and checks that every control output is 0 or 1 after both
-  resets, on the RTL and on the placed top.
+  resets, on the RTL and on the routed block (run 030).
 
-The last two have no run record. Their latest results pass, but they were
-made on layouts that came before those of runs 025 and 026. The flop
-counts and the RTL are the same in the final layouts.
+Run 030 made the same layouts as run 031, so its testbench, scan and
+four-state results apply to the views.
 
 Not checked:
 
@@ -622,9 +632,8 @@ Not checked:
 - Drop in the chip's grid, bumps and package, and any bump array other
   than the ones in section Power.
 - All of the DRC deck's windows. The deck ran on 125 of the top's 625
-  windows (run 026) and 36 of the pipe's 102 (run 025). At the top,
-  154,507 markers in 16 rules that stock blocks break too were not judged
-  (run 026).
+  windows and 36 of the pipe's 102 (run 031). At the top, 154,363 markers
+  in 16 rules that stock blocks break too were not judged.
 - Devices in LVS. ASAP7 has no LVS deck, so the metal and vias were traced
   to the cells' pins, and at the top the partitions were traced to their
   pins only.
@@ -632,7 +641,5 @@ Not checked:
 - Flat timing at TT.
 - Scan test patterns and fault coverage. Only shifting was simulated, and
   the equivalence check compares nothing in shift mode.
-- The testbench's shift step at 100 MHz. It runs at the function mode
-  clock periods.
-- Any ECO. None was made, and the views are the layouts of runs 025 and
-  026 as routed.
+- Any ECO. None was made, and the views are the layouts of run 031 as
+  routed.
