@@ -169,8 +169,9 @@ partition figures come from the partitions' timing views. Flat timing of
 the same layout reads the partitions' port registers at 342.5 to 349.0 ps
 at SS, about 19 ps earlier, and within 5 ps of the views at FF. Every path
 across a partition edge was timed flat and passes, but the cause of the gap
-is not established (run 030), so the views' clock latency at SS should be
-taken as about 20 ps pessimistic for paths that end inside a partition.
+is not established (run 030). Timing of a partition-edge path from the
+views alone can therefore be about 20 ps off at SS, either way, and flat
+timing is the reference for those paths.
 
 .. list-table:: Clock arrival at the block's registers, ps
    :header-rows: 1
