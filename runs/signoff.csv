@@ -26,10 +26,10 @@ usid_pipe,core_area_um2,9027.94
 usid_pipe,die_area_um2,9027.94
 usid_pipe,excepted_endpoints,0
 usid_pipe,exceptions,1
-usid_pipe,hold_slack_ns,0.004972
+usid_pipe,hold_slack_ns,0.006122
 usid_pipe,period_ns,0.889
 usid_pipe,power_mw,43.2623
-usid_pipe,setup_slack_ns,0.000887
+usid_pipe,setup_slack_ns,0.008522
 usid_pipe,synth_cells,11691
 usid_pipe,timed_endpoints,24632
 usid_pipe,wire_length_um,149670
@@ -43,12 +43,12 @@ usid_top,core_area_um2,61394.4
 usid_top,die_area_um2,61394.4
 usid_top,excepted_endpoints,436
 usid_top,exceptions,7
-usid_top,hold_slack_ns,0.009481
+usid_top,hold_slack_ns,0.010573
 usid_top,latency_spread_cycles,0
 usid_top,max_delays_ns,0.889
 usid_top,period_ns,0.889
 usid_top,power_mw,274.38
-usid_top,setup_slack_ns,0.020564
+usid_top,setup_slack_ns,0.029471
 usid_top,synth_cells,3494
 usid_top,timed_endpoints,10568
 usid_top,wire_length_um,81345.5
