@@ -56,12 +56,11 @@ failed=0
 for level in usid_pipe usid_ecmp usid_top; do
   log=$out/signoff_$level.log
   verdict=$(grep -h "^SIGNOFF " "$log" 2>/dev/null | tail -1)
-  if [ -z "$verdict" ]; then
-    verdict="no verdict line in $log"
-    failed=1
-  elif [ "$verdict" != "SIGNOFF PASS" ]; then
-    failed=1
-  fi
+  case "$verdict" in
+    "SIGNOFF PASS "*) ;;
+    "") verdict="no verdict line in $log"; failed=1 ;;
+    *) failed=1 ;;
+  esac
   printf '  %-10s %s\n' "$level" "$verdict"
 done
 for check in layout_partitions layout_top scan_sim xprop check_targets flat_timing; do
