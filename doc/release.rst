@@ -82,7 +82,13 @@ Known limits
 * Flat timing reads the partitions' port registers about 19 ps earlier at
   SS than their timing views give, and the cause is not established (run
   030). Partition-edge paths were timed flat and pass.
-* The hand-off constraints were compared with sign-off at SS and FF in a
-  fresh session of the router's timer and of OpenSTA, and no other timer
-  has read them. Their TT files were not compared (run 028).
+* The hand-off views, read alone in a fresh session of the router's
+  timer, give sign-off's worst setup and hold within 2 ps in eleven of
+  twelve level, mode and corner cases. The top in shift mode at SS reads
+  6.3 ps less setup on a crossing bounded by ``set_max_delay``, where
+  OpenSTA on the same files agrees with sign-off within 0.01 ps, so the
+  constraints are right and the router's timer differs. OpenSTA with the
+  kit's Liberty leaves registers behind clock gates untimed in shift mode,
+  so it cannot stand in for the pipe (run 031). No other timer has read
+  the files, and their TT constraints were not compared.
 * No ECO was asked for, so none is part of this release.

@@ -240,3 +240,14 @@ a record beside this table.
      - 0
      - pipe 3,079, ECMP 2,872, top 938
      - 030-make-signoff
+   * - 031
+     - all, from a clean checkout, release bars
+     - make signoff: every level passes, every own check passes (the
+       summary line misread, fixed in 88e43e9); hand-off
+     - pipe +8.5, ECMP +21.4, top +29.5, flat +31.3
+     - 0
+     - pipe +6.1, ECMP +10.1, top +10.6, flat +2.8 (FF)
+     - 0
+     - 0
+     - pipe 3,079, ECMP 2,872, top 938
+     - 031-release-signoff
