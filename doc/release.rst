@@ -1,11 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of Yellowwood-USID is the block as signed off by run 031, one
+Release 1.0 of Yellowwood-USID is the block as signed off by run 032, one
 ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
-825ef3f. The release bars allow nothing open, and signoff/pending is empty.
-The figures of the run stand in the README's table of targets and in run
-031's record.
+88e43e9. The release bars allow nothing open, and signoff/pending is empty.
+The figures of the run stand in the README's table of targets and in the
+records of runs 031 and 032, whose layouts are identical.
 
 Hand-off contents
 -----------------

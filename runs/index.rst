@@ -251,3 +251,13 @@ a record beside this table.
      - 0
      - pipe 3,079, ECMP 2,872, top 938
      - 031-release-signoff
+   * - 032
+     - all, from a clean checkout, release bars
+     - make signoff: PASS (release 1.0)
+     - pipe +8.5, ECMP +21.4, top +29.5, flat +31.3
+     - 0
+     - pipe +6.1, ECMP +10.1, top +10.6, flat +2.8 (FF)
+     - 0
+     - 0
+     - pipe 3,079, ECMP 2,872, top 938
+     - 032-release-signoff
