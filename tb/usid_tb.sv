@@ -51,6 +51,7 @@ module usid_tb;
   real function_period;
   real core_period;
   real ahb_period;
+  real core_shift;
   int errors;
   usid_model model;
 
@@ -68,11 +69,17 @@ module usid_tb;
       function_period = 0.889;
     end
     core_period = function_period;
+    core_shift = 0.0;
     clk_core = 1'b0;
     #(0.1);
     forever begin
       #(core_period / 2.0);
       clk_core = !clk_core;
+      // A phase move stretches one low phase
+      if (!clk_core && core_shift > 0.0) begin
+        #(core_shift);
+        core_shift = 0.0;
+      end
     end
   end
 
@@ -1045,8 +1052,12 @@ module usid_tb;
   logic [31:0] data1;
   int          last_clear_ahb;
   int          last_clear_cycle;
+  int          first_ready_id;
+  int          first_ready_edge;
 
   initial begin
+    first_ready_id = -1;
+    first_ready_edge = -1;
     addr_busy = 0;
     data_busy = 0;
     ahb_next_id = 0;
@@ -1306,6 +1317,7 @@ module usid_tb;
       bit complete;
       bit accept;
       bit bus_ready;
+      bit first_ready;
       int rule;
       ahb_phase_t phase;
 
@@ -1316,6 +1328,7 @@ module usid_tb;
       bus_ready = ahb_hready;
       phase = ahb_phase();
       complete = 0;
+      first_ready = 0;
 
       if (check_results && model != null) begin
         rule = irq_rule();
@@ -1327,6 +1340,8 @@ module usid_tb;
       if (phase == AHB_RELEASING && ready === 1'b1) begin
         ahb_ready_again = 1;
         phase = AHB_RUN;
+        first_ready = 1;
+        first_ready_edge = ahb_cycle - ahb_rise_edge + 1;
       end
       // No AHB response means anything between shift mode and the end of
       // the resets that follow it
@@ -1390,6 +1405,9 @@ module usid_tb;
         data_error_first = 0;
         irq_at_address = irq;
         refuse_at_address = refuse_state();
+        if (first_ready) begin
+          first_ready_id = addr_xfer.id;
+        end
         if (addr_xfer.write && addr_xfer.addr[11:2] == REG_IRQ_CLEAR[11:2]) begin
           model.open_clear(cycle);
         end
@@ -1545,7 +1563,7 @@ module usid_tb;
     S_POWER_UP, S_UPDATE, S_PUSH, S_SETTLE, S_WAIT, S_QUEUE_IDLE, S_AHB, S_POST,
     S_WAIT_POSTED, S_AHB_SETTLE, S_COUNTERS, S_SET, S_CALL, S_POOL_LOCAL, S_POOL_WIDE,
     S_DELAY_NS, S_CORE_FALL, S_CORE_RISE, S_AHB_FALL, S_AHB_RISE, S_SERVED, S_SCAN, S_CATCH,
-    S_BOTH_RESETS, S_CLOCKS
+    S_BOTH_RESETS, S_CLOCKS, S_RESET_PUSH
   } step_kind_t;
 
   typedef enum int {
@@ -1666,6 +1684,14 @@ module usid_tb;
     steps.push_back(s);
   endfunction
 
+  function automatic void plan_clocks(int period_ps, int lag_ps);
+    step_t s;
+    s = blank(S_CLOCKS);
+    s.number = period_ps;
+    s.argument = lag_ps;
+    steps.push_back(s);
+  endfunction
+
   function automatic void plan_pool(bit wide, logic [31:0] prefix, logic [15:0] usid, logic [15:0] argument = 16'h0);
     step_t s;
     s = blank(wide ? S_POOL_WIDE : S_POOL_LOCAL);
@@ -1707,6 +1733,9 @@ module usid_tb;
     int second;
     int posted [$];
     bit served;
+    int refusals;
+    real ahb_edge;
+    real lag;
 
     while (steps.size() > 0) begin
       s = steps.pop_front();
@@ -1833,6 +1862,50 @@ module usid_tb;
             core_period = function_period;
             ahb_period = AHB_PERIOD;
           end
+
+          // Phase of clk_core behind clk_ahb, in ps
+          if (s.argument > 0) begin
+            repeat (2) @(posedge clk_ahb);
+            ahb_edge = $realtime;
+            @(posedge clk_core);
+            lag = real'(s.argument) / 1000.0 - ($realtime - ahb_edge);
+            if (lag < 0.0) begin
+              lag += core_period;
+            end
+            core_shift = lag;
+            repeat (2) @(posedge clk_core);
+            @(posedge clk_ahb);
+            ahb_edge = $realtime;
+            @(posedge clk_core);
+            lag = $realtime - ahb_edge;
+            $display("note: clk_core at %0.3f ns, %0.3f ns behind clk_ahb", core_period, lag);
+            if (lag < real'(s.argument) / 1000.0 - 0.002 || lag > real'(s.argument) / 1000.0 + 0.002) begin
+              fail($sformatf("bench: clk_core is %0.3f ns behind clk_ahb, wanted %0.3f", lag, real'(s.argument) / 1000.0));
+            end
+          end
+        end
+
+        // Both pins fall and rise 0.5 ns after a clk_core edge. With clk_core
+        // behind clk_ahb, a clk_ahb edge then comes next, so the synchronizers
+        // on clk_ahb release ahead of those on clk_core. The push waits on the
+        // bus through the reset and is taken in the first cycle the slave is
+        // ready, while the core is still in reset.
+        S_RESET_PUSH: begin
+          @(posedge clk_core);
+          #(0.5);
+          rst_core_n = 1'b0;
+          rst_ahb_n = 1'b0;
+          #(RESET_MIN_CYCLES * ahb_period);
+          id = ahb_post(1, REG_PUSH, push_command(s.table_code, s.index, 0));
+          rst_core_n = 1'b1;
+          rst_ahb_n = 1'b1;
+          ahb_wait(id, resp, rdata);
+          $display("note: push taken at clk_ahb edge %0d after both pins rose, answered %s",
+                   first_ready_edge + 1, resp ? "ERROR" : "OKAY");
+          if (first_ready_id != id) begin
+            fail("bench: the push after both resets was not taken in the first cycle the slave was ready");
+          end
+          answer_check(s, resp, '0);
         end
         S_SCAN: begin
           mid_cycle_core();
@@ -1851,15 +1924,19 @@ module usid_tb;
         S_SERVED: begin
           // A push and a counter read, back to back, until the push is served
           served = 0;
+          refusals = 0;
           for (int i = 0; i < 60 && !served; i++) begin
             id = ahb_post(1, REG_PUSH, push_command(s.table_code, s.index, 0));
             second = ahb_post(0, REG_COUNTERS + 12'h1C, '0);
             ahb_wait(id, resp, rdata);
             served = !resp;
+            refusals += resp;
             ahb_wait(second, resp, rdata);
           end
           if (!served) begin
             fail("no push served after the core reset");
+          end else begin
+            $display("note: push served after %0d refused", refusals);
           end
         end
         default: fail("bench: unknown step");
@@ -2731,6 +2808,7 @@ module usid_tb;
     plan_counters_settled();
     plan_scan_shift();
     plan_caught_updates();
+    plan_slow_resets();
     plan_set(SET_TRAFFIC, 0);
     plan_counters_settled();
   endfunction
@@ -2757,6 +2835,51 @@ module usid_tb;
     plan(S_DELAY_NS, 40);
     plan(S_CORE_RISE);
     plan_update_served(TABLE_LOCAL, 7);
+    plan_blocks();
+    plan_ranges();
+    plan_probe_range();
+    plan(S_SETTLE);
+    plan_probe_pool();
+    plan_call(CALL_DIRECTED_PROBES);
+    plan(S_WAIT, 60);
+  endfunction
+
+  // Both resets at the shift period, with clk_core 3 ns and then 7 ns behind
+  // clk_ahb. The push taken in the first cycle after the resets must be
+  // refused, because the core is still in reset. The first push served after
+  // it writes a probe entry, which every pipe must return once the ranges are
+  // written again.
+  localparam int SLOW_RESET_LAGS_PS [2] = '{3000, 7000};
+  localparam logic [20:0] SLOW_RESET_PARAMS [2] = '{21'h00A5A5, 21'h005A5A};
+
+  function automatic void plan_slow_resets();
+    step_t s;
+    logic [43:0] word;
+    plan(S_SETTLE);
+    plan(S_AHB_SETTLE);
+    foreach (SLOW_RESET_LAGS_PS[i]) begin
+      plan_clocks(SHIFT_PERIOD_PS, SLOW_RESET_LAGS_PS[i]);
+      plan(S_WAIT, 12);
+
+      // +reset_push_okay expects OKAY instead, which is how the check is
+      // shown to fail
+      s = blank(S_RESET_PUSH);
+      s.write = 1;
+      s.addr = REG_PUSH;
+      s.table_code = TABLE_LOCAL;
+      s.index = 10'(PROBE_LOCAL + 1 + 3 * i);
+      s.answer = $test$plusargs("reset_push_okay") ? 0 : 1;
+      s.note = "push in the first cycle after both resets at the shift period";
+      steps.push_back(s);
+
+      word = action_word(1, 2'd1, SLOW_RESET_PARAMS[i]);
+      plan_post(1, REG_DATA0, word[31:0]);
+      plan_post(1, REG_DATA1, 32'(word[43:32]));
+      plan(S_WAIT_POSTED, 0);
+      plan_update_served(TABLE_LOCAL, 10'(PROBE_LOCAL + 1 + 3 * i));
+      plan(S_SETTLE);
+    end
+    plan(S_CLOCKS, 0);
     plan_blocks();
     plan_ranges();
     plan_probe_range();
