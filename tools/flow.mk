@@ -105,16 +105,24 @@ $(BUILD)/%/abstract/abstract.lef: $(BUILD)/%/abstract/inputs.sha256
 	@cat $(@D)/abstract.txt
 	@mv $@.new $@
 
-# Liberty views of the routed partition, one session a corner
+# Liberty views of the routed partition, one session a corner, on wires
+# extracted by OpenRCX as sign-off extracts them
 $(BUILD)/%/route/views.sha256: $(BUILD)/%/route/route.odb FORCE
-	$(call content_hash,$< flow/views.tcl $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))
+	$(call content_hash,$< flow/views.tcl flow/port_registers.tcl flow/rcx.tcl $(call FLOW_SHARED,$*) \
+	    tools/layout_hooks.tcl,$(LAYOUT_VERSION))
 
 $(BUILD)/%/route/views.txt: $(BUILD)/%/route/views.sha256
-	@rm -f $@ $(@D)/$*_FF.lib $(@D)/$*_TT.lib $(@D)/$*_SS.lib
+	@rm -f $@ $(@D)/$*_FF.lib $(@D)/$*_TT.lib $(@D)/$*_SS.lib $(@D)/rcx.spef
+	@echo "openroad $* extraction for the views"
+	@RCX_LEFS="$(call asap7_lefs,$*)" RCX_DEF=$(@D)/route.def RCX_SPEF=$(@D)/rcx.spef \
+	    RCX_SET_RC=$(ASAP7_PLATFORM)/setRC.tcl RCX_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules \
+	    openroad -exit -no_splash flow/rcx.tcl > $(@D)/rcx.log 2>&1 || { tail -5 $(@D)/rcx.log; exit 1; }
+	@grep -h "^rcx" $(@D)/rcx.log
 	@echo "laypnr $* routed views"
 	@for corner in FF TT SS; do \
-	  STAGE=route CORNER=$$corner DESIGN=$* VT="$(VT_$*)" $(LAYPNR) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
-	      || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	  STAGE=route CORNER=$$corner DESIGN=$* VT="$(VT_$*)" VIEW_SPEF=$(@D)/rcx.spef $(LAYPNR) flow/views.tcl \
+	      > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	  grep -h "^views:" $(@D)/views_$$corner.log; \
 	  test -s $(@D)/$*_$$corner.lib || { echo "no $(@D)/$*_$$corner.lib"; exit 1; }; \
 	done
 	@ls $(@D)/$*_FF.lib $(@D)/$*_TT.lib $(@D)/$*_SS.lib > $@

@@ -105,10 +105,10 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb flow/top/place.tcl flow/top/sca
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl $(TOP_CLOCK) $(TOP_SHARED)
 	$(call top_stage,cts,SS FF)
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/route.tcl $(TOP_SHARED)
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/route.tcl $(TOP_CLOCK) flow/rcx.tcl $(TOP_SHARED)
 	$(call top_stage,route,SS FF)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb flow/top/finish.tcl $(TOP_CLOCK) $(TOP_SHARED)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb flow/top/finish.tcl $(TOP_CLOCK) flow/rcx.tcl $(TOP_SHARED)
 	$(call top_stage,finish,SS FF)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb ;
@@ -179,3 +179,22 @@ flat-timing: $(TOP_BUILD)/6_final.v
 clean-top:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_VIEWS) $(FLAT_DIR) \
 	    $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/*.gds $(TOP_BUILD)/*.png $(TOP_BUILD)/*.v $(TOP_BUILD)/*.spef
+
+# Clock arrival at the partitions' port registers, alone, on the views and flat, each corner in a session of its own
+.PHONY: clock-compare
+COMPARE_SPEF_PIPE ?= $(FLAT_SPEF_PIPE)
+COMPARE_SPEF_ECMP ?= $(FLAT_SPEF_ECMP)
+COMPARE_SPEF_TOP ?= $(FLAT_SPEF_TOP)
+
+clock-compare: $(TOP_BUILD)/6_final.v
+	@COMPARE_DIR=$(TOP_BUILD)/compare COMPARE_CORNERS="SS TT FF" TOP_BUILD=$(TOP_BUILD) TOP_PLATFORM=$(TOP_PLATFORM) \
+	    TOP_SDC=$(TOP_SDC) PIPE_ROUTE=$(PIPE_ROUTE) ECMP_ROUTE=$(ECMP_ROUTE) \
+	    COMPARE_CELL_LIBS_SS="$(call top_cell_libs,SS)" COMPARE_CELL_LIBS_TT="$(call top_cell_libs,TT)" \
+	    COMPARE_CELL_LIBS_FF="$(call top_cell_libs,FF)" \
+	    COMPARE_VIEWS_SS="$(call partition_lib,pipe,SS) $(call partition_lib,ecmp,SS)" \
+	    COMPARE_VIEWS_TT="$(call partition_lib,pipe,TT) $(call partition_lib,ecmp,TT)" \
+	    COMPARE_VIEWS_FF="$(call partition_lib,pipe,FF) $(call partition_lib,ecmp,FF)" \
+	    COMPARE_VIEW_DIR='build/{master}/route' \
+	    COMPARE_MACRO_LIBS="$(TOP_PLATFORM)/lib/NLDM/fakeram7_256x34.lib $(TOP_PLATFORM)/lib/NLDM/fakeram7_256x32.lib" \
+	    COMPARE_SPEF_TOP=$(COMPARE_SPEF_TOP) COMPARE_SPEF_PIPE=$(COMPARE_SPEF_PIPE) COMPARE_SPEF_ECMP=$(COMPARE_SPEF_ECMP) \
+	    sh tools/clock_compare.sh
