@@ -161,17 +161,54 @@ Insertion delay
 Each partition is built to a mean register arrival of 220 ps at SS and
 135 ps at FF (Partition floorplans, section Clock tree), and the pipe's
 sign-off reads 209.6, 155.6 and 125.2 ps at SS, TT and FF (run 031). The
-top feeds the five partitions over branches of equal delay and delays its
-own registers to match them. On the layout signed off in run 031, the
-flow's last stage measured the partitions' registers at 365.5 ps on average
-and the top's at 371.9 ps at SS, and at 218.7 and 215.7 ps at FF. Those
-partition figures come from the partitions' timing views. Flat timing of
-the same layout reads the partitions' port registers at 342.5 to 349.0 ps
-at SS, about 19 ps earlier, and within 5 ps of the views at FF. Every path
-across a partition edge was timed flat and passes, but the cause of the gap
-is not established (run 030). Timing of a partition-edge path from the
-views alone can therefore be about 20 ps off at SS, either way, and flat
-timing is the reference for those paths.
+partitions' timing views give the mean latency of their port registers,
+early and late, as the clock tree paths of ``clk_core``, on wires
+extracted as sign-off extracts them. Read at the slew that the top gives
+each pin, the views agree with flat timing of the same port registers to
+within 0.2 ps at SS, TT and FF (run 033). In release 1.0 the views spanned
+the earliest register to the latest SRAM clock pin, and their midpoint lay
+13 to 15 ps above the port registers at SS, which with the router's own
+extraction of the top's branches made the 19 ps gap of that release.
+
+The top feeds each partition over a branch of two RVT buffers, sized on
+OpenRCX's extraction so that every partition's port registers meet the
+partitions' mean at SS and FF together, and delays its own registers by a
+chain of LVT buffers. On the layout of release 1.1, flat timing puts each
+level's port registers at these means against the block's mean over all of
+them:
+
+.. list-table:: Port register arrival against the block's mean, flat timing, release 1.1, ps
+   :header-rows: 1
+
+   * - Level
+     - SS, mean
+     - SS, widest register
+     - FF, mean
+     - FF, widest register
+   * - ``usid_top`` (7 port registers)
+     - +6.5
+     - 7.8
+     - -1.8
+     - 2.8
+   * - ``u_pipe0`` to ``u_pipe3`` (825 each)
+     - -1.3 to +1.7
+     - 10.1
+     - -1.3 to +1.6
+     - 8.9
+   * - ``u_ecmp`` (1,015)
+     - +0.7
+     - 9.3
+     - -0.8
+     - 6.8
+
+The block's mean is 362.8 ps at SS and 218.6 ps at FF from the clock pin.
+Within a pipe the port registers span 16.7 ps at SS and 12.5 ps at FF, so
+no balance of the branches can bring every one of them within 8 ps of the
+mean. The top's registers sit 6.5 ps late at SS and 1.8 ps early at FF,
+because the LVT delay chain in front of them grows more from FF to SS
+than the partitions' branches and trees do. Partition-edge paths timed
+from the views now agree with flat timing to within the views' 0.2 ps, and
+every such path was also timed flat and passes.
 
 .. list-table:: Clock arrival at the block's registers, ps
    :header-rows: 1
@@ -299,49 +336,49 @@ The slacks are those that the block leaves inside its own share.
      - ``clk_core``
      - 580 in (0)
      - 282 (top wire 60, pipe 222)
-     - +29.5, +48.3 flat
-     - +10.6, +2.8 flat
+     - +32.2, +34.5 flat
+     - +6.2, +3.6 flat
    * - ``bubble_gnt``
      - ``clk_core``
      - 580 in (0)
      - 282
-     - +63.4
-     - +20.9
+     - +68.6
+     - +20.6
    * - ``bubble_req``
      - ``clk_core``
      - 580 out (0)
      - 282
-     - +123.4
+     - +127.1
      - +56.6
    * - ``resk_*``
      - ``clk_core``
      - 440 out (0)
      - 422 (pipe 160, channel 10, ECMP 120, east column 60, margin 72)
-     - +217.0
-     - +66.9
+     - +202.1
+     - +74.8
    * - AHB inputs
      - ``clk_ahb``
      - 900 in (0)
      - 1,040
-     - +476.4
-     - +12.1
+     - +545.7
+     - +11.3
    * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``irq``
      - ``clk_ahb``
      - 900 out (0)
      - 1,040
-     - +531.2
-     - +87.0
+     - +559.8
+     - +75.3
    * - ``scan_in``, ``scan_out``
      - each chain's clock
      - 100 in and out (0)
      - 762 on ``clk_core``, 1,840 on ``clk_ahb``
-     - +136.9
-     - +14.8
+     - +184.2
+     - +12.2
    * - ``rst_core_n``, ``rst_ahb_n``
      - none
      - 
      - 889 to the first synchronizer stage
-     - +669.1
+     - +720.9
      - not checked
    * - ``scan_en``
      - none
@@ -350,8 +387,9 @@ The slacks are those that the block leaves inside its own share.
      - not timed
      - not timed
 
-Slacks are from the top's sign-off in run 031, and those marked flat are
-from flat timing on the same layout. In shift mode the scan ports get 5 ns
+Slacks are from the top's sign-off in run 034 (release 1.1), read by
+port group in OpenSTA on sign-off's layout and parasitics, and those marked
+flat are from flat timing on the same layout. In shift mode the scan ports get 5 ns
 each way, half the 10 ns period, and the other ports keep their function
 mode delays. ``scan_in[47:0]`` and ``scan_out[47:0]`` are timed on
 ``clk_core``, bits 49 and 48 on ``clk_ahb``.
@@ -359,12 +397,14 @@ mode delays. ``scan_in[47:0]`` and ``scan_out[47:0]`` are timed on
 The thinnest margins are on the header inputs. Their setup slack rests on
 the pipe's 222 ps share, where the pipe alone reads +8.5 ps (run 031). The
 pipe's header paths carry less hold padding than in run 025, which bought
-that setup margin at SS (run 029), and their hold at FF is now +6.1 ps in
-the pipe alone and +2.8 ps flat (``hdr3_key[60]`` into ``u_pipe3``'s S1).
-That is the thinnest hold in the block. It rests on the minimum delay of 0,
-so the 2.8 ps are also the chip's own hold margin at the header pins, and
-any skew that clocks the parser ahead of the block's mean comes out of
-them. The budgets of every level, the partitions' included, are in the
+that setup margin at SS (run 029), and their hold at FF is +6.1 ps in the
+pipe alone. At the top, every header input with less than 6 ps of hold at
+FF gets a BUFx2 before the pipe's pin (119 of 1,332), which leaves +6.2 ps
+in the top's sign-off and +3.6 ps flat (``hdr0_key[47]`` into
+``u_pipe0``'s S1, run 034). That is the thinnest hold in the block. It
+rests on the minimum delay of 0, so the 3.6 ps are also the chip's own
+hold margin at the header pins, and any skew that clocks the parser ahead
+of the block's mean comes out of them. The budgets of every level, the partitions' included, are in the
 generated Port budgets table.
 
 Power

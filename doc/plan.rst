@@ -468,6 +468,13 @@ four-phase request and acknowledge handshake carrying the register select
 or the interrupt clear), the interrupt (the sticky core flag through
 ``usid_sync`` to the ``irq`` flop) and the resets.
 
+The top balances ``clk_core`` at the registers that the block's ports and
+the partition edges start and end at. In flat timing at SS and at FF, the
+mean arrival at each level's port registers must lie within 10 ps of the
+mean over all of them, and every port register within 12 ps. Each
+partition's timing view gives the mean latency of its port registers as
+its clock tree path, so the top can be balanced from the views.
+
 Resets
 ~~~~~~
 
@@ -707,10 +714,9 @@ sign-off does not make:
   widths, and the SLVT share
 * flat timing of the routed top with every partition's netlist and
   parasitics, in both modes at SS and FF, which must show no violation on
-  any path, including every path across a partition edge, hold each
-  level's port registers within 30 ps of the block's mean clock arrival
-  (sign-off's own bar for one level), and keep every level's SLVT share
-  at 25% or less
+  any path, including every path across a partition edge, hold the port
+  registers of every level to the balance in section Clocks, resets and
+  modes, and keep every level's SLVT share at 25% or less
 
 A check that cannot run, or whose report is missing, fails the target.
 CI runs the function checks, the pipe's flow through global placement

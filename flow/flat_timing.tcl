@@ -181,8 +181,10 @@ foreach mode {func shift} {
 
 # Clock arrival at the port registers of every level, against the block's mean
 # over them. Each arrival is midway between early and late, as the budgets
-# count it, and each must lie within 30 ps of the mean.
-set port_skew_limit 30.0
+# count it. Each level's mean must lie within 10 ps of the block's, and every
+# port register within 12 ps.
+set level_skew_limit 10.0
+set port_skew_limit 12.0
 set core_clock_pins [all_registers -clock clk_core -clock_pins]
 set levels [list usid_top {}]
 foreach {instance master} $partitions {
@@ -243,12 +245,14 @@ dict for {level arrivals} $all_arrivals {
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
     set worst [expr {max($high - $block_mean, $block_mean - $low)}]
-    set verdict [expr {$worst <= $port_skew_limit ? "PASS" : "FAIL"}]
+    set offset [expr {$mean - $block_mean}]
+    set verdict [expr {abs($offset) <= $level_skew_limit && $worst <= $port_skew_limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} {
         incr skew_misses
     }
-    puts [format "flat %s arrival %s: %d port registers, mean %.1f ps, from %.1f to %.1f, worst %.1f ps from the block mean %.1f, limit %.0f %s" \
-        $corner $level [llength $arrivals] $mean $low $high $worst $block_mean $port_skew_limit $verdict]
+    puts [format "flat %s arrival %s: %d port registers, mean %.1f ps (%+.1f from the block mean %.1f, limit %.0f), from %.1f to %.1f, worst %.1f ps from the block mean, limit %.0f %s" \
+        $corner $level [llength $arrivals] $mean $offset $block_mean $level_skew_limit $low $high $worst \
+        $port_skew_limit $verdict]
 }
 
 # SLVT share of each level's cells

@@ -261,3 +261,13 @@ a record beside this table.
      - 0
      - pipe 3,079, ECMP 2,872, top 938
      - 032-release-signoff
+   * - 033
+     - top on new partition views, from the tree stage (033a to 033d)
+     - clock balance on OpenRCX's extraction; 033d is release 1.1's layout
+     - top +32.2, flat +31.3 (033d)
+     - 0
+     - top +6.2, flat +3.6 (FF, 033d)
+     - 0
+     - 0
+     - top 946
+     - 033-clock-insertion

@@ -38,17 +38,17 @@ usid_top,bench_latency_max_cycles,16
 usid_top,bench_latency_min_cycles,16
 usid_top,bench_lookups_per_cycle,4
 usid_top,bench_update_lookups_per_cycle,3.799
-usid_top,cell_area_um2,937.654
+usid_top,cell_area_um2,946.009
 usid_top,core_area_um2,61394.4
 usid_top,die_area_um2,61394.4
 usid_top,excepted_endpoints,436
 usid_top,exceptions,7
-usid_top,hold_slack_ns,0.010573
+usid_top,hold_slack_ns,0.00621
 usid_top,latency_spread_cycles,0
 usid_top,max_delays_ns,0.889
 usid_top,period_ns,0.889
 usid_top,power_mw,274.38
-usid_top,setup_slack_ns,0.029471
+usid_top,setup_slack_ns,0.032236
 usid_top,synth_cells,3494
 usid_top,timed_endpoints,10568
-usid_top,wire_length_um,81345.5
+usid_top,wire_length_um,81206.2

@@ -5,6 +5,20 @@ set partitions {u_pipe0 u_pipe1 u_pipe2 u_pipe3 u_ecmp}
 # Insertion delay of a partition at one corner, midway between the early and late clock tree
 # paths of its Liberty view at the given slew
 proc view_insertion {master corner slew} {
+    global view_tables
+    if {![info exists view_tables($master,$corner)]} {
+        set view_tables($master,$corner) [view_clock_tables $master $corner]
+    }
+    set times {}
+    foreach {index values} $view_tables($master,$corner) {
+        lappend times [interpolate $index $values $slew]
+    }
+    expr {([lindex $times 0] + [lindex $times 1]) / 2}
+}
+
+# The early and late clock tree path tables of a partition's view at one corner, each as its slews
+# and times, read once a session
+proc view_clock_tables {master corner} {
     set path ""
     foreach lib $::env(TOP_LIBS_$corner) {
         if {[file tail $lib] eq "${master}_$corner.lib"} {
@@ -20,7 +34,7 @@ proc view_insertion {master corner slew} {
     if {![regexp {pin\("clk_core"\)\s*\{(.*?)\n    \}} $text -> pin_text]} {
         fail "$path has no clk_core pin"
     }
-    set times {}
+    set tables {}
     foreach kind {min max} {
         if {![regexp "timing_type : ${kind}_clock_tree_path;.*?cell_rise\\((\\w+)\\) \{\\s*values\\(\"(\[^\"\]*)\"" \
                 $pin_text -> template values]} {
@@ -29,9 +43,9 @@ proc view_insertion {master corner slew} {
         if {![regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]*)\"" $text -> index]} {
             fail "$path has no template $template"
         }
-        lappend times [interpolate [split $index ,] [split $values ,] $slew]
+        lappend tables [split $index ,] [split $values ,]
     }
-    expr {([lindex $times 0] + [lindex $times 1]) / 2}
+    return $tables
 }
 
 proc interpolate {xs ys x} {
@@ -105,4 +119,22 @@ proc report_corner_slack {stage} {
             [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
             [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
     }
+}
+
+# Parasitics extracted by OpenRCX as sign-off extracts them, for the clock balance and its reports.
+# The layout tool's own extraction read the top's clock branches up to 8 ps off sign-off at SS.
+proc balance_extract {tag} {
+    set def $::env(TOP_BUILD)/balance_$tag.def
+    set spef $::env(TOP_BUILD)/balance_$tag.spef
+    write_def $def
+    set ::env(RCX_LEFS) $::env(TOP_LEFS)
+    set ::env(RCX_DEF) $def
+    set ::env(RCX_SPEF) $spef
+    set ::env(RCX_SET_RC) $::env(PLATFORM_DIR)/setRC.tcl
+    set ::env(RCX_RULES) $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set log $::env(TOP_BUILD)/logs/balance_$tag.rcx.log
+    if {[catch {exec openroad -exit -no_splash flow/rcx.tcl > $log 2>@1}] || [file size $spef] == 0} {
+        fail "OpenRCX did not extract $def, see $log"
+    }
+    read_spef $spef
 }

@@ -14,6 +14,11 @@ set_wire_rc -clock -layer M5
 
 set clock_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
+
+# The partitions' branches are RVT. The top's registers hang behind a chain of LVT delay buffers,
+# whose delay grows more from FF to SS than the partitions' long branch wires and trees do, and the
+# slower flavour in the branches makes up that difference (run 033).
+set branch_buffer BUFx12_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 10
 
@@ -96,7 +101,7 @@ set repeaters {}
 set clock_nets [list $trunk]
 set row 0
 foreach name $partitions {
-    set branch [insert_buffer -load_pins [get_pins $name/clk_core] -buffer_cell $clock_buffer \
+    set branch [insert_buffer -load_pins [get_pins $name/clk_core] -buffer_cell $branch_buffer \
         -location [window_place $hub_y [expr {$row - 2}]] -buffer_name clk_branch_$name -net_name clk_$name]
     dict set branches $name [output_net $branch]
     lappend clock_nets [output_net $branch]
@@ -105,7 +110,7 @@ foreach name $partitions {
     if {abs($pin_y - $hub_y) > 40.0} {
         set place [window_place [expr {($pin_y + $hub_y) / 2}] 1]
     }
-    set repeater [insert_buffer -load_pins [get_pins $name/clk_core] -buffer_cell $clock_buffer -location $place \
+    set repeater [insert_buffer -load_pins [get_pins $name/clk_core] -buffer_cell $branch_buffer -location $place \
         -buffer_name clk_repeat_$name -net_name clk_${name}_repeated]
     dict set repeaters $name [[$block findInst [get_full_name $repeater]] getName]
     lappend clock_nets [output_net $repeater]
@@ -170,8 +175,8 @@ proc size_for {buffer name sizes target} {
     return $best
 }
 
-set branch_sizes {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
-    BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set branch_sizes {BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+    BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set_propagated_clock [get_clocks clk_core]
 for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -placement
@@ -202,10 +207,15 @@ clock_tree_synthesis -clk_nets [list [$top_net getName] clk_ahb] -root_buf $cloc
     {*}$tree_options
 detailed_placement
 
-# Delay buffers at the head of the top's branch, for as long as each brings the top's registers at SS
-# closer to the partitions' registers
+# Delay buffers at the head of the top's branch, until the top's registers at SS are later than the
+# partitions' registers. Once routed, the top's registers came out about 30 ps earlier against the
+# partitions' than these estimates give (run 033), so the chain is grown until the estimate puts
+# them that much late, and rounded up to a whole buffer. A top that reached the route stage early
+# had placement repair there buffer 1,100 nets into the partitions, against about 130 when it came
+# late. The route stage trims the chain on extracted wires.
+set estimate_bias 30.0
 set ::clock_tree_built 1
-set gap [balance_gap SS]
+set gap [expr {[balance_gap SS] + $estimate_bias}]
 set delays 0
 while {$gap > 0} {
     if {[incr delays] > 16} {
@@ -213,15 +223,7 @@ while {$gap > 0} {
     }
     set delay [insert_buffer -net [$top_net getName] -buffer_cell $delay_buffer -buffer_name clk_top_delay \
         -net_name clk_top_delay]
-    set before $gap
-    set gap [balance_gap SS]
-    if {abs($gap) >= $before} {
-        # An empty list would strip every buffer in the design
-        remove_buffers [list [get_full_name $delay]]
-        incr delays -1
-        set gap [balance_gap SS]
-        break
-    }
+    set gap [expr {[balance_gap SS] + $estimate_bias}]
     output_net $delay
     set top_net [output_net $top_branch]
 }

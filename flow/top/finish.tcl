@@ -53,6 +53,7 @@ puts "finish: router markers $markers"
 # Timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(TOP_BUILD)/6_final.spef
+balance_extract final
 report_balance $reports/6_final_clock.txt finish
 report_corner_slack finish
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/6_final_setup.rpt
