@@ -215,40 +215,40 @@ every such path was also timed flat and passes.
 
    * - Clock
      - Corner
-     - Mean arrival (run 031)
+     - Mean arrival (run 034)
      - Liberty clock tree path, least to most
    * - ``clk_core``
      - SS
-     - 367.6
-     - 318.8 to 394.1
+     - 369.5
+     - 338.8 to 387.8
    * - ``clk_core``
      - TT
-     - 270.3
-     - 238.9 to 293.3
+     - 272.6
+     - 252.2 to 286.2
    * - ``clk_core``
      - FF
-     - 213.7
-     - 193.1 to 236.2
+     - 216.6
+     - 202.6 to 229.3
    * - ``clk_ahb``
      - SS
-     - 99.1
-     - 76.5 to 85.2
+     - 96.3
+     - 75.5 to 85.9
    * - ``clk_ahb``
      - TT
-     - 71.8
-     - 56.6 to 63.6
+     - 70.0
+     - 55.8 to 64.5
    * - ``clk_ahb``
      - FF
-     - 56.4
-     - 45.5 to 51.4
+     - 55.3
+     - 45.0 to 52.5
 
 The mean arrivals are sign-off's, measured from the input of the BUFx2 that
 the constraints put in front of each clock pin. The tree paths are those of
 the Liberty views of the same layout, measured from the pin at the smallest
 input slew, and they span the earliest to the latest register with the
-derates. The registers at the block's ports lie within 0.9 ps of the mean
-on ``clk_core`` and 1.8 ps on ``clk_ahb``, and the clock slew at TT is at
-most 25.8 ps (run 031).
+derates. The registers at the block's ports lie within 1.2 ps of the mean
+on ``clk_core`` and 2.4 ps on ``clk_ahb``, and the clock slew at TT is at
+most 26.3 ps (run 034).
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip must therefore balance the
@@ -257,8 +257,8 @@ AHB master to that mean, which means that the clock reaches the block's
 ``clk_core`` pin about 370 ps earlier at SS than it reaches those
 registers. Any skew left between them comes out of the margins in section
 Port budgets. For example, a parser clocked 3 ps ahead of the block's
-mean would break hold on the header inputs at FF, which have 2.8 ps flat
-(run 031).
+mean would break hold on the header inputs at FF, which have 3.6 ps flat
+(run 034).
 
 Resets
 ------
@@ -628,18 +628,21 @@ What was checked
 
 Checked:
 
-- Whole sign-off of each level, all passing in run 031, the top on the
-  partitions' routed views and GDS.
+- Whole sign-off of each level, all passing in run 034 (release 1.1), the
+  top on the partitions' routed views and GDS.
   Setup slack at SS is +8.5 ps in the pipe, +21.4 ps in the ECMP partition
-  and +29.5 ps at the top. Hold slack at FF is +6.1, +10.1 and +10.6 ps.
+  and +32.2 ps at the top. Hold slack at FF is +6.1, +10.1 and +6.2 ps.
   The router left no marker at any level, and DRC and LVS pass within the
   limits below.
 - Flat timing of the whole block at SS and FF in both modes, on the
-  signed-off netlists and their parasitics (run 031). The worst setup slack
-  is +31.3 ps at SS, and the worst hold slack is +2.8 ps at FF on the header
-  crossing into ``u_pipe3``. Every crossing of a partition edge passes.
+  signed-off netlists and their parasitics (run 034). The worst setup slack
+  is +31.3 ps at SS, and the worst hold slack is +3.6 ps at FF on the header
+  crossing into ``u_pipe0``. Every crossing of a partition edge passes, and
+  every level's port registers meet the balance in section Insertion delay.
+- The partitions' timing views against flat timing, register by register
+  at SS, TT and FF (run 033, on the layout of release 1.1).
 - Static drop at every level, against 0.5% in the partitions and 1.5% in
-  the top's grid (run 031).
+  the top's grid (run 034).
 - Function, by the self-checking testbench against the reference model, on
   the RTL and on the routed netlists (run 030). It covers the lookup rate,
   the 16-cycle latency, updates, both resets, and shift mode at the 10 ns
@@ -656,8 +659,10 @@ Checked:
   unknown and checks that every control output is 0 or 1 after both
   resets, on the RTL and on the routed block (run 030).
 
-Run 030 made the same layouts as run 031, so its testbench, scan and
-four-state results apply to the views.
+The partitions' layouts of run 034 are those of runs 030 to 032. The
+testbench, scan and four-state results of run 030 cover the partitions'
+netlists, and run 034 repeated the scan shift simulation and the four-state
+reset check on the whole routed block.
 
 Not checked:
 
@@ -673,7 +678,7 @@ Not checked:
 - Drop in the chip's grid, bumps and package, and any bump array other
   than the ones in section Power.
 - All of the DRC deck's windows. The deck ran on 125 of the top's 625
-  windows and 36 of the pipe's 102 (run 031). At the top, 154,363 markers
+  windows and 36 of the pipe's 102 (run 034). At the top, 154,508 markers
   in 16 rules that stock blocks break too were not judged.
 - Devices in LVS. ASAP7 has no LVS deck, so the metal and vias were traced
   to the cells' pins, and at the top the partitions were traced to their
@@ -682,5 +687,5 @@ Not checked:
 - Flat timing at TT.
 - Scan test patterns and fault coverage. Only shifting was simulated, and
   the equivalence check compares nothing in shift mode.
-- Any ECO. None was made, and the views are the layouts of run 031 as
+- Any ECO. None was made, and the views are the layouts of run 034 as
   routed.

@@ -1,6 +1,76 @@
-Release 1.0
-===========
+Releases
+========
 
+Release 1.1
+-----------
+
+Release 1.1 is the block as signed off by run 034, one ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit 0d59da4. The RTL,
+the partitions' layouts and the hand-off's contents are those of release
+1.0. What changed is how the partitions' timing views give their clock
+latency and how the top balances its clock tree to it (run 033). ``make
+handoff HANDOFF_RUN=034`` gathers the same contents as in 1.0 (section
+Hand-off contents below) from this release's layout.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+* The partitions' Liberty views are written on OpenRCX's extraction, as
+  sign-off extracts, and their clock tree paths give the mean latency of
+  the partition's port registers, early and late. The views of 1.0 spanned
+  the earliest register to the latest SRAM clock pin, 12.5 to 15.4 ps above
+  the port registers at SS. The views now agree with flat timing to within
+  0.21 ps at SS, TT and FF.
+* The top balances its tree on OpenRCX's extraction, with RVT buffers in
+  the partitions' branches, and pads the header inputs with less than 6 ps
+  of hold at FF (119 BUFx2). In flat timing each level's port registers now
+  have a mean within 6.5 ps of the block's at SS and FF (1.0: 21.1 ps), and
+  the widest port register is 10.1 ps off (1.0: 23.7 ps).
+* Flat timing holds each level's mean within 10 ps and every port register
+  within 12 ps of the block's mean, where 1.0 allowed 30 ps. The release
+  1.0 layout fails the new check.
+* The header hold at FF is +3.6 ps flat (1.0: +2.8 ps) and +6.2 ps in the
+  top's sign-off (1.0: +10.6 ps), and the top's setup at SS is +32.2 ps
+  (1.0: +29.5 ps).
+* The testbench applies both resets at the shift period with the core
+  clock behind the AHB clock and pushes in the first AHB cycle, which the
+  block refuses as the specification says. The surviving top mutant on the
+  queue's release synchronizer keeps its place, with a reason read from
+  that run (the testbench notes, section Mutants that no test can kill).
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* The aim of 10 ps for every port register in flat timing is missed by
+  0.1 ps at SS in ``u_pipe0``, whose own port registers span 16.7 ps. The
+  top's registers sit 6.5 ps late at SS and 1.8 ps early at FF, because its
+  LVT delay chain grows more from FF to SS than the partitions' branches
+  and trees do.
+* The hand-off views, read alone in a fresh session of the router's
+  timer, give sign-off's worst setup and hold within 2 ps in ten of twelve
+  level, mode and corner cases (run 034). The two misses are the top in
+  shift mode, on the crossings from ``u_ahb_slave.core_select`` into
+  ``u_core_access.value``: 378.08 ps of setup against sign-off's 381.66 ps
+  at SS, and 643.83 against 646.54 ps at FF. The cause is the router's
+  timer alone. It takes two inputs of a gate on one net as switching
+  together, and the AO332x1 on these paths has A2 and A3 on one net, which
+  on the release 1.0 layout added 5.7 ps to the arc and 0.1 ps to the setup
+  time. Sign-off's timer has no such model, and the constraints read the
+  same in both (OpenSTA on release 1.0's files gave 388.85 ps against
+  sign-off's 388.84 ps). With that model turned off, the router's timer
+  reads 381.57 and 646.57 ps on release 1.1's files, within 0.1 ps of
+  sign-off. The check keeps the timer's default, so both cases stay
+  listed as misses of that timer (tools/README.rst gives the setting).
+* The SRAMs are the kit's fakeram macros, whose timing views are abstract
+  and typical only, and the three extraction corners use one set of RC
+  rules, as in 1.0.
+* The bump array, the surviving mutants and the absence of any ECO are as
+  in 1.0.
+
+Release 1.0
+-----------
+
+Release 1.0 of Yellowwood-USID
 Release 1.0 of Yellowwood-USID is the block as signed off by run 032, one
 ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
 88e43e9. The release bars allow nothing open, and signoff/pending is empty.
@@ -8,7 +78,7 @@ The figures of the run stand in the README's table of targets and in the
 records of runs 031 and 032, whose layouts are identical.
 
 Hand-off contents
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make handoff HANDOFF_RUN=031`` gathers the views under build/handoff,
 with a MANIFEST that lists every file, its level, its corner or mode, its
@@ -60,8 +130,8 @@ The port budgets of every level are in budgets.csv and in the Port budgets
 table, and the pin orders are summarized in Pin orders. The integration
 notes explain how the block is placed, powered, clocked and timed.
 
-Known limits
-------------
+Known limits of 1.0
+~~~~~~~~~~~~~~~~~~~
 
 * The SRAMs are the kit's fakeram macros, whose timing views are abstract
   and typical only. Every path through them is an estimate, derated 10%

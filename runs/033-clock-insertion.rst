@@ -163,22 +163,27 @@ The fix
 * The top's route stage balances on OpenRCX's extraction. Each partition
   branch's two buffers are sized to bring its registers to the partitions'
   mean at SS and FF together, and the top's delay chain gets the length
-  and sizes that bring its registers closest to that mean at both corners.
-  Each pass ends with an incremental route and a new extraction.
+  and sizes that bring its registers closest to 4 ps past that mean at
+  both corners. Each pass ends with an incremental route and a new
+  extraction.
 * The tree stage grows the top's chain 30 ps past the partitions on its
   estimates, because on routed wires the top came out 30 ps earlier against
   the partitions than the estimates give (31 ps on the release 1.0 layout,
-  29.6 ps here).
-  Without it the route stage began with the top 39 ps early, and placement
-  repair buffered 1,110 nets into the partitions where release 1.0 took 166.
+  29.6 ps here), and rounds the chain up to a whole buffer. Without the
+  allowance the route stage began with the top 39 ps early, and placement
+  repair buffered 1,110 nets into the partitions where release 1.0 took
+  166.
 * The partitions' branch buffers are RVT. The top's registers hang
   behind a chain of seven LVT delay buffers, whose delay grows more from
   FF to SS than that of the partitions' long branch wires and trees. With
   LVT branches the best chain left the top's registers 7.1 ps late at SS
   and 5.8 ps early at FF (run 033a). The header inputs, which count from
   the top's registers in the top's own timing, then kept 1.1 ps of hold at
-  FF in sign-off, and hold repair could not add delay there without
-  breaking their setup at SS.
+  FF in sign-off. Hence also the aim of 4 ps past the mean.
+* Every header input with less than 6 ps of hold at FF on OpenRCX's
+  extraction gets a BUFx2 before the pipe's pin (119 of 1,332). The
+  router's hold repair leaves alone the nets that carry the fixed stubs at
+  the partitions' pins, so it could not pad them.
 
 Layout runs on the way
 ----------------------
@@ -205,7 +210,7 @@ judged by flat timing on OpenRCX's extraction, which equals sign-off's.
      - 10.2
      - +6.2
    * - 033c
-     - as 033b, the tree stage's chain rounded up
+     - as 033b, the tree stage's chain rounded up, the top aimed 4 ps late
      - +6.5, -1.8
      - 10.1
      - +1.0
@@ -221,10 +226,8 @@ there buffered 1,103 nets into the partitions (129 in 033a, 166 in release
 header hold was high. Rounding the tree stage's chain
 up (033c) brought the top to the route stage 19 ps late and the count back
 to 123, and the header hold down to +1.0 ps flat and +2.7 ps in the top's
-own timing. The router's hold repair could not mend those paths, because it
-leaves alone nets that carry the fixed stubs at the partitions' pins. 033d
-pads the 119 header inputs under 6 ps at FF with a BUFx2 each and is the
-layout of release 1.1.
+own timing. 033d pads the 119 header inputs under 6 ps at FF with a BUFx2
+each and is the layout of release 1.1.
 
 Results
 -------

@@ -271,3 +271,14 @@ a record beside this table.
      - 0
      - top 946
      - 033-clock-insertion
+   * - 034
+     - all, from a clean checkout, release bars
+     - make signoff: PASS (release 1.1); hand-off, 10 of 12 standalone
+       cases in the router's timer
+     - pipe +8.5, ECMP +21.4, top +32.2, flat +31.3
+     - 0
+     - pipe +6.1, ECMP +10.1, top +6.2, flat +3.6 (FF)
+     - 0
+     - 0
+     - pipe 3,079, ECMP 2,872, top 946
+     - 034-release-signoff
