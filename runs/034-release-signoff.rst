@@ -91,8 +91,9 @@ misses are the top's shift-mode setup on the crossings from
 ``u_ahb_slave.core_select`` into ``u_core_access.value``, 3.6 ps at SS and
 2.7 ps at FF. At FF the same path missed by 1.9 ps in release 1.0, just
 inside the 2 ps that the check allows. Timed again with the router's
-same-net switching model turned off (``set_joint_inputs 0`` ahead of the
-check's own script, a diagnosis outside the project's targets), the two
+same-net switching model turned off (the setting that tools/README.rst
+names, ahead of the check's own script, a diagnosis outside the project's
+targets), the two
 cases read 381.57 and 646.57 ps, within 0.1 ps of sign-off. So the misses
 are the router's timer alone, as run 031's path was (the release notes and
 tools/README.rst give the arc). The check keeps that timer's default and
