@@ -216,4 +216,7 @@ signoff:
 # Views, budgets and pin orders handed to chip integration
 -include handoff.mk
 
+-include eco.mk
+-include tools/eco.mk
+
 -include ci.mk
