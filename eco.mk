@@ -38,16 +38,20 @@ define eco_plan_targets
 .PHONY: eco-plan-$(1)
 eco-plan-$(1): $(call ECO_BUILD,$(1))/usid_top/plan.tcl
 
-$(call ECO_BUILD,$(1))/usid_top/plan.tcl: $(call ECO_BUILD,$(1))/usid_top/synth.v $(TOP_BUILD)/synth.v \
-    $(TOP_BUILD)/6_final.v flow/eco/cones.py
+$(call ECO_BUILD,$(1))/usid_top/plan.sha256: $(call ECO_BUILD,$(1))/usid_top/synth.v $(TOP_BUILD)/synth.v \
+    $(TOP_BUILD)/6_final.v FORCE
+	$$(call content_hash,$(call ECO_BUILD,$(1))/usid_top/synth.v $(TOP_BUILD)/synth.v $(TOP_BUILD)/6_final.v \
+	    flow/eco/cones.py eco.mk $(ECO_CONE_LIBS),)
+
+$(call ECO_BUILD,$(1))/usid_top/plan.tcl: $(call ECO_BUILD,$(1))/usid_top/plan.sha256
 	@echo "cones usid_top, ECO $(1)"
 	@python3 flow/eco/cones.py --liberty $(ECO_CONE_LIBS) --released $(TOP_BUILD)/synth.v \
 	    --patched $(call ECO_BUILD,$(1))/usid_top/synth.v --routed $(TOP_BUILD)/6_final.v \
 	    --plan $$(@D)/plan.json --tcl $$@.new --report $$(@D)/cones.txt \
-	    --frozen $$(@D)/frozen.toml --frozen-start $(TOP_BUILD)/6_final.odb > $$(@D)/logs/cones.log 2>&1 \
+	    --frozen $$(@D)/frozen.toml --frozen-start $(TOP_BUILD)/6_final.def > $$(@D)/logs/cones.log 2>&1 \
 	    || { cat $$(@D)/logs/cones.log; rm -f $$@.new; exit 1; }
 	@cat $$(@D)/cones.txt
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@mv $$@.new $$@
 endef
 $(foreach eco,$(ECO_NAMES),$(eval $(call eco_plan_targets,$(eco))))
 
@@ -76,3 +80,28 @@ ECO_RELEASE_GDS := $(TOP_BUILD)/6_final.gds $(PARTITION_GDS)
 eco-checksums:
 	@sha256sum $(ECO_RELEASE_FILES) $(foreach eco,$(ECO_NAMES),$(call ECO_BUILD,$(eco))/usid_top/6_final.def)
 	@python3 flow/gds_checksum.py $(ECO_RELEASE_GDS) $(foreach eco,$(ECO_NAMES),$(call ECO_BUILD,$(eco))/usid_top/6_final.gds)
+
+# The ECO's bench on the release's RTL, whose saturation run must fail while every other run passes
+ECO_RELEASED_BENCH := $(call ECO_BUILD,saturate)/released_bench
+
+.PHONY: eco-bench-released-saturate
+eco-bench-released-saturate: eco-src-saturate
+	@echo "bench of ECO saturate on the release's RTL"
+	@signoff run signoff/usid_top_eco_released_rtl.toml --only design,bench --out $(ECO_RELEASED_BENCH) \
+	    > $(call ECO_BUILD,saturate)/released_bench.log 2>&1; \
+	grep -h "^SIGNOFF" $(call ECO_BUILD,saturate)/released_bench.log; \
+	python3 flow/eco/expect_bench.py $(ECO_RELEASED_BENCH)/report.json --fail test=saturate
+
+# Scan shift simulation and the four-state reset check on the ECO's top and patched RTL
+define eco_check_targets
+.PHONY: eco-scan-sim-$(1) eco-xprop-$(1)
+eco-scan-sim-$(1): $(call ECO_BUILD,$(1))/usid_top/6_final.v route-pipe route-ecmp
+	tests/scan/run_scan.py usid_top $(call ECO_BUILD,$(1))/usid_top/6_final.v --pipe $(PIPE_NETLIST) \
+	    --ecmp $(ECMP_NETLIST) --out $(call ECO_BUILD,$(1))/scan_sim
+
+eco-xprop-$(1): $(call ECO_SRC,$(1))/applied $(call ECO_BUILD,$(1))/usid_top/6_final.v route-pipe route-ecmp
+	tests/xprop/run_xprop.py --rtl $(call ECO_SRC,$(1))/rtl --out $(call ECO_BUILD,$(1))/xprop/rtl
+	tests/xprop/run_xprop.py --netlist $(call ECO_BUILD,$(1))/usid_top/6_final.v --pipe $(PIPE_NETLIST) \
+	    --ecmp $(ECMP_NETLIST) --out $(call ECO_BUILD,$(1))/xprop/netlist
+endef
+$(foreach eco,$(ECO_NAMES),$(eval $(call eco_check_targets,$(eco))))

@@ -353,7 +353,13 @@ response. Unlisted bits read 0 and are ignored on write.
      - commands written to the tables
 
 Counters are 16 bits, count every event of a valid lookup (several in one
-cycle add up), wrap at 65,536, and clear on a core reset.
+cycle add up), and clear on a core reset. From release 1.2 the six SEC-DED
+error counters, ``CNT_LOCAL_CORR`` to ``CNT_MEMBER_UNCORR``, saturate at
+65,535 and hold there until a core reset. Events in one cycle that would
+pass the limit leave the counter at 65,535 (65,533 plus 4 reads 65,535).
+``CNT_PROTOCOL`` and ``CNT_UPDATES`` wrap at 65,536, so that software can
+compare ``CNT_UPDATES`` with its own count of pushes modulo 65,536. In
+releases 1.0 and 1.1 every counter wraps at 65,536.
 
 .. list-table:: Table codes for ``UPD_PUSH``
    :header-rows: 1

@@ -17,7 +17,7 @@ sdc = ["constraints/usid_top.sdc"]
 name = "shift"
 sdc = ["constraints/usid_top.sdc"]
 
-# Targets of the ECO, set from its plan before the layout change (runs/035-eco-saturate.rst): the
+# Targets of the ECO, set from its plan before the layout change (run 035): the
 # cells that the plan adds and removes with an allowance of 5% for repair buffers, and the release's
 # worst setup at SS (+32.2 ps) and hold at FF (+6.2 ps) less 2 ps
 [[goal]]

@@ -178,11 +178,13 @@ foreach {object flag} $held {
 # The new cones come from synthesis's wire estimates and ripple their carries through nine gates or
 # so. The release's worst path has 32 ps at sign-off, so repair aims the new cones 40 ps past the
 # clock on placement's estimates, which routing has bettered so far.
+# The resizer shifts neighbours of a cell that it grows, dont_touch or not, so the release's cells stay
+# locked through the repairs too.
+lock_released
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 40
 repair_timing -hold -skip_pin_swap -hold_margin 10
-lock_released
 detailed_placement
 unlock_released
 foreach {object flag} $held {
