@@ -58,3 +58,28 @@ $(call ECO_BUILD,$(1))/usid_top/6_final.png: $(call ECO_BUILD,$(1))/usid_top/6_f
 	    || { tail -5 $$(@D)/logs/picture.log; exit 1; }
 endef
 $(foreach eco,$(ECO_NAMES),$(eval $(call eco_layout_targets,$(eco))))
+
+# Flat timing of the block with the ECO's top, on the parasitics of its own sign-off run
+define eco_flat_targets
+.PHONY: eco-flat-timing-$(1)
+eco-flat-timing-$(1): $(call ECO_BUILD,$(1))/usid_top/6_final.v
+	@mkdir -p $(call ECO_BUILD,$(1))/flat
+	@status=0; \
+	for corner in SS FF; do \
+	  echo "laypnr flat timing $$$$corner, ECO $(1)"; \
+	  FLAT_CORNER=$$$$corner FLAT_OUT=$(call ECO_BUILD,$(1))/flat PLATFORM_DIR=$(TOP_PLATFORM) \
+	      FLAT_LIBS_SS="$(call top_cell_libs,SS)" FLAT_LIBS_FF="$(call top_cell_libs,FF)" \
+	      FLAT_MACRO_LIBS="$(TOP_PLATFORM)/lib/NLDM/fakeram7_256x34.lib $(TOP_PLATFORM)/lib/NLDM/fakeram7_256x32.lib" \
+	      FLAT_NETLISTS="$(call ECO_BUILD,$(1))/usid_top/6_final.v $(PIPE_ROUTE)/netlist.v $(ECMP_ROUTE)/netlist.v" \
+	      FLAT_SPEF_TOP=$(BUILD)/signoff/usid_top_eco/parasitics/$$$$corner.spef \
+	      FLAT_SPEF_PIPE=$(FLAT_SPEF_PIPE)/$$$$corner.spef FLAT_SPEF_ECMP=$(FLAT_SPEF_ECMP)/$$$$corner.spef \
+	      TOP_SDC=$(TOP_SDC) \
+	      laypnr -exit -no_splash -threads 4 flow/flat_timing.tcl > $(call ECO_BUILD,$(1))/flat/$$$$corner.log 2>&1; rc=$$$$?; \
+	  grep -h "^flat" $(call ECO_BUILD,$(1))/flat/$$$$corner.log; \
+	  if [ $$$$rc -ne 0 ] || ! grep -q "^flat $$$$corner PASS" $(call ECO_BUILD,$(1))/flat/$$$$corner.log; then \
+	    echo "flat timing $$$$corner did not pass (exit $$$$rc, log $(call ECO_BUILD,$(1))/flat/$$$$corner.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$$$status
+endef
+$(foreach eco,$(ECO_NAMES),$(eval $(call eco_flat_targets,$(eco))))
