@@ -51,11 +51,13 @@ $(call ECO_BUILD,$(1))/usid_top/6_final.gds: $(call ECO_BUILD,$(1))/usid_top/6_f
 	    || { tail -5 $$(@D)/logs/gds.log; exit 1; }
 	@grep -h "^GDS " $$(@D)/logs/gds.log
 
-$(call ECO_BUILD,$(1))/usid_top/6_final.png: $(call ECO_BUILD,$(1))/usid_top/6_final.def flow/top/picture.tcl
+# The new cells highlighted, which takes OpenROAD's GUI, drawn offscreen
+$(call ECO_BUILD,$(1))/usid_top/6_final.png: $(call ECO_BUILD,$(1))/usid_top/6_final.def flow/eco/picture.tcl
 	@echo "openroad usid_top picture, ECO $(1)"
 	@QT_QPA_PLATFORM=offscreen TOP_DEF=$$< TOP_PNG=$$@ TOP_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PARTITION_LEFS)" \
-	    openroad -no_splash -exit flow/top/picture.tcl > $$(@D)/logs/picture.log 2>&1 \
+	    openroad -no_splash -exit -gui flow/eco/picture.tcl > $$(@D)/logs/picture.log 2>&1 \
 	    || { tail -5 $$(@D)/logs/picture.log; exit 1; }
+	@grep -h "^picture:" $$(@D)/logs/picture.log
 endef
 $(foreach eco,$(ECO_NAMES),$(eval $(call eco_layout_targets,$(eco))))
 
