@@ -41,7 +41,7 @@ eco-plan-$(1): $(call ECO_BUILD,$(1))/usid_top/plan.tcl
 $(call ECO_BUILD,$(1))/usid_top/plan.sha256: $(call ECO_BUILD,$(1))/usid_top/synth.v $(TOP_BUILD)/synth.v \
     $(TOP_BUILD)/6_final.v FORCE
 	$$(call content_hash,$(call ECO_BUILD,$(1))/usid_top/synth.v $(TOP_BUILD)/synth.v $(TOP_BUILD)/6_final.v \
-	    flow/eco/cones.py eco.mk $(ECO_CONE_LIBS),)
+	    flow/eco/cones.py $(ECO_CONE_LIBS),)
 
 $(call ECO_BUILD,$(1))/usid_top/plan.tcl: $(call ECO_BUILD,$(1))/usid_top/plan.sha256
 	@echo "cones usid_top, ECO $(1)"

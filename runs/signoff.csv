@@ -52,3 +52,22 @@ usid_top,setup_slack_ns,0.032236
 usid_top,synth_cells,3494
 usid_top,timed_endpoints,10568
 usid_top,wire_length_um,81206.2
+usid_top_eco,bench_cycles,3000
+usid_top_eco,bench_latency_max_cycles,16
+usid_top_eco,bench_latency_min_cycles,16
+usid_top_eco,bench_lookups_per_cycle,4
+usid_top_eco,bench_update_lookups_per_cycle,3.799
+usid_top_eco,cell_area_um2,950.514
+usid_top_eco,core_area_um2,61394.4
+usid_top_eco,die_area_um2,61394.4
+usid_top_eco,excepted_endpoints,436
+usid_top_eco,exceptions,7
+usid_top_eco,hold_slack_ns,0.006434
+usid_top_eco,latency_spread_cycles,0
+usid_top_eco,max_delays_ns,0.889
+usid_top_eco,period_ns,0.889
+usid_top_eco,power_mw,274.413
+usid_top_eco,setup_slack_ns,0.031798
+usid_top_eco,synth_cells,3469
+usid_top_eco,timed_endpoints,10568
+usid_top_eco,wire_length_um,82859.3
