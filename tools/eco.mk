@@ -10,7 +10,7 @@ define eco_tool_targets
 eco-synth-$(1): $(call ECO_BUILD,$(1))/usid_top/synth.v
 
 # The top's synthesis as released, on the patched copy
-$(call ECO_BUILD,$(1))/usid_top/synth.sha256: FORCE
+$(call ECO_BUILD,$(1))/usid_top/synth.sha256: FORCE $(call ECO_SRC,$(1))/applied
 	$$(call content_hash,$(call ECO_SRC,$(1))/applied $(TOP_SDC) tools/synth.tcl,$(TOP_VT))
 
 $(call ECO_BUILD,$(1))/usid_top/synth.v: $(call ECO_BUILD,$(1))/usid_top/synth.sha256 $(call ECO_SRC,$(1))/applied
