@@ -85,3 +85,22 @@ eco-flat-timing-$(1): $(call ECO_BUILD,$(1))/usid_top/6_final.v
 	exit $$$$status
 endef
 $(foreach eco,$(ECO_NAMES),$(eval $(call eco_flat_targets,$(eco))))
+
+# Views of the ECO's top for hand-off, each Liberty view in a session of its own corner
+define eco_views_targets
+.PHONY: eco-views-$(1)
+eco-views-$(1): $(call ECO_BUILD,$(1))/usid_top/handoff/views.txt
+
+$(call ECO_BUILD,$(1))/usid_top/handoff/views.txt: $(call ECO_BUILD,$(1))/usid_top/6_final.odb flow/top/views.tcl $(TOP_SHARED)
+	@mkdir -p $$(@D)
+	@rm -f $$@ $(foreach corner,SS TT FF,$$(@D)/usid_top_$(corner).lib)
+	@for corner in SS TT FF; do \
+	  echo "laypnr usid_top views $$$$corner, ECO $(1)"; \
+	  TOP_CORNERS=$$$$corner TOP_LIBS_TT="$(call top_libs,TT)" $(TOP_PNR_ENV) TOP_BUILD=$(call ECO_BUILD,$(1))/usid_top \
+	      laypnr -exit -no_splash -threads 4 flow/top/views.tcl \
+	      > $(call ECO_BUILD,$(1))/usid_top/logs/views_$$$$corner.log 2>&1 \
+	      || { tail -20 $(call ECO_BUILD,$(1))/usid_top/logs/views_$$$$corner.log; exit 1; }; \
+	done
+	@ls $(foreach corner,SS TT FF,$$(@D)/usid_top_$(corner).lib) $$(@D)/usid_top.lef > $$@
+endef
+$(foreach eco,$(ECO_NAMES),$(eval $(call eco_views_targets,$(eco))))
