@@ -105,3 +105,24 @@ eco-xprop-$(1): $(call ECO_SRC,$(1))/applied $(call ECO_BUILD,$(1))/usid_top/6_f
 	    --ecmp $(ECMP_NETLIST) --out $(call ECO_BUILD,$(1))/xprop/netlist
 endef
 $(foreach eco,$(ECO_NAMES),$(eval $(call eco_check_targets,$(eco))))
+
+# Hand-off of the block with the ECO's top: the top's files from the ECO's build, its parasitics
+# from its own sign-off, and the partitions' as released. eco-handoff-check times its views alone.
+eco_handoff_vars = HANDOFF=$(call ECO_BUILD,$(1))/handoff HANDOFF_WORK=$(call ECO_BUILD,$(1))/handoff_work \
+    HANDOFF_TOP=$(call ECO_BUILD,$(1))/usid_top HANDOFF_SIGNOFF=$(call ECO_BUILD,$(1))/handoff_signoff \
+    HANDOFF_FLAT=$(call ECO_BUILD,$(1))/flat
+
+define eco_handoff_targets
+.PHONY: eco-handoff-$(1) eco-handoff-check-$(1)
+eco-handoff-$(1): eco-views-$(1)
+	@rm -rf $(call ECO_BUILD,$(1))/handoff_signoff
+	@mkdir -p $(call ECO_BUILD,$(1))/handoff_signoff
+	@ln -s $(abspath $(BUILD)/signoff/usid_pipe) $(call ECO_BUILD,$(1))/handoff_signoff/usid_pipe
+	@ln -s $(abspath $(BUILD)/signoff/usid_ecmp) $(call ECO_BUILD,$(1))/handoff_signoff/usid_ecmp
+	@ln -s $(abspath $(BUILD)/signoff/usid_top_eco) $(call ECO_BUILD,$(1))/handoff_signoff/usid_top
+	$(MAKE) handoff $(call eco_handoff_vars,$(1))
+
+eco-handoff-check-$(1): eco-handoff-$(1)
+	$(MAKE) handoff-check $(call eco_handoff_vars,$(1))
+endef
+$(foreach eco,$(ECO_NAMES),$(eval $(call eco_handoff_targets,$(eco))))

@@ -20,14 +20,15 @@ HANDOFF_CELL_LEFS := $(HANDOFF_KIT)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(HANDOFF_VT),$(HANDOFF_KIT)/lef/asap7sc7p5t_28_$(call handoff_vt_tag,$(vt))_1x_220121a.lef)
 HANDOFF_MACRO_LIBS := $(HANDOFF_KIT)/lib/NLDM/fakeram7_256x34.lib $(HANDOFF_KIT)/lib/NLDM/fakeram7_256x32.lib
 
-# Built files of each level
+# Built files of each level. HANDOFF_TOP names another build of the top, such as an ECO's.
+HANDOFF_TOP ?= $(BUILD)/usid_top
 handoff_is_top = $(filter usid_top,$(1))
-handoff_gds = $(if $(call handoff_is_top,$(1)),$(BUILD)/usid_top/6_final.gds,$(BUILD)/$(1)/gds/$(1).gds)
-handoff_lef = $(if $(call handoff_is_top,$(1)),$(BUILD)/usid_top/handoff/usid_top.lef,$(BUILD)/$(1)/abstract/abstract.lef)
-handoff_netlist = $(if $(call handoff_is_top,$(1)),$(BUILD)/usid_top/6_final.v,$(BUILD)/$(1)/route/netlist.v)
-handoff_def = $(if $(call handoff_is_top,$(1)),$(BUILD)/usid_top/6_final.def,$(BUILD)/$(1)/route/route.def)
-handoff_lib = $(if $(call handoff_is_top,$(1)),$(BUILD)/usid_top/handoff/usid_top_$(2).lib,$(BUILD)/$(1)/route/$(1)_$(2).lib)
-handoff_views = $(if $(call handoff_is_top,$(1)),$(BUILD)/usid_top/handoff/views.txt,\
+handoff_gds = $(if $(call handoff_is_top,$(1)),$(HANDOFF_TOP)/6_final.gds,$(BUILD)/$(1)/gds/$(1).gds)
+handoff_lef = $(if $(call handoff_is_top,$(1)),$(HANDOFF_TOP)/handoff/usid_top.lef,$(BUILD)/$(1)/abstract/abstract.lef)
+handoff_netlist = $(if $(call handoff_is_top,$(1)),$(HANDOFF_TOP)/6_final.v,$(BUILD)/$(1)/route/netlist.v)
+handoff_def = $(if $(call handoff_is_top,$(1)),$(HANDOFF_TOP)/6_final.def,$(BUILD)/$(1)/route/route.def)
+handoff_lib = $(if $(call handoff_is_top,$(1)),$(HANDOFF_TOP)/handoff/usid_top_$(2).lib,$(BUILD)/$(1)/route/$(1)_$(2).lib)
+handoff_views = $(if $(call handoff_is_top,$(1)),$(HANDOFF_TOP)/handoff/views.txt,\
     $(BUILD)/$(1)/route/views.txt $(BUILD)/$(1)/abstract/abstract.lef)
 handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
