@@ -658,6 +658,13 @@ Checked:
 - The four-state reset check, which starts the block with every register
   unknown and checks that every control output is 0 or 1 after both
   resets, on the RTL and on the routed block (run 030).
+- The ECO of release 1.2 on the routed top (runs 035 and 036). The ECO's
+  top passes its whole sign-off with release 1.1's partitions, with setup
+  +31.8 ps at SS and hold +6.4 ps at FF, and [frozen] shows that only the
+  283 removed and 332 added cells changed in placement, with the ports,
+  pins, outline and clock tree as released. Flat timing with the ECO's top
+  gives +31.3 ps of setup at SS and +3.5 ps of hold at FF, and the scan
+  shift simulation and the four-state reset check pass on it.
 
 The partitions' layouts of run 034 are those of runs 030 to 032. The
 testbench, scan and four-state results of run 030 cover the partitions'
@@ -687,5 +694,5 @@ Not checked:
 - Flat timing at TT.
 - Scan test patterns and fault coverage. Only shifting was simulated, and
   the equivalence check compares nothing in shift mode.
-- Any ECO. None was made, and the views are the layouts of run 034 as
-  routed.
+- Flat timing of release 1.2 at TT, and any ECO beyond the one of release
+  1.2.

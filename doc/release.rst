@@ -1,6 +1,49 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the block as signed off by run 036, one ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit c4447f8. Its top
+is release 1.1's routed top with one functional ECO (run 035), and its
+partitions are release 1.1's, byte for byte. The same run rebuilds release
+1.1's databases from the unchanged sources and signs them off as well.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+* The six SEC-DED error counters saturate at 65,535 and hold there until
+  a core reset. ``CNT_PROTOCOL`` and ``CNT_UPDATES`` still wrap at 65,536
+  (the interface specification, section Registers).
+* The change was made on the routed top: 283 cells of the old counter
+  cones out, 332 new cells placed among locked cells, 883 nets routed
+  again, and nothing else moved. The partitions' GDS, LEF and Liberty
+  views are those of release 1.1.
+* The top's setup at SS is +31.8 ps (1.1: +32.2 ps) and its hold at FF
+  +6.4 ps (1.1: +6.2 ps). The shift-mode setup at SS fell from +381.7 to
+  +377.8 ps on AHB paths whose wires the router moved.
+* The testbench has a tenth run, ``saturate``, which fails on release
+  1.1's RTL. It counts at this release, since all ten runs take 6.1 s of
+  the 40 s that the bench is given.
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* The hand-off of release 1.2 is gathered by ``make
+  eco-handoff-saturate``, which takes the top's files from the ECO's build
+  and the partitions' as released (run 036, at commit 6153a8c, whose
+  hand-off targets came after the release commit). ``make handoff`` still
+  gathers release 1.1's top. The hand-off's contents are as listed for
+  release 1.0 below.
+* The hand-off views, timed alone in the router's timer, give sign-off's
+  worst setup and hold within 2 ps in ten of twelve cases, as in 1.1. The
+  two misses are again the top in shift mode, 371.21 ps of setup against
+  sign-off's 377.83 ps at SS and 640.69 against 643.82 ps at FF, and
+  377.71 and 643.79 ps with the timer's same-net switching model off.
+* No run drives ``CNT_PROTOCOL`` or ``CNT_UPDATES`` past 65,536.
+* The limits of release 1.1 stand, with the top's figures above.
+
 Release 1.1
 -----------
 

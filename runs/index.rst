@@ -282,3 +282,27 @@ a record beside this table.
      - 0
      - pipe 3,079, ECMP 2,872, top 946
      - 034-release-signoff
+   * - 035
+     - top ECO on release 1.1's routed top (trials a and b, then the
+       recorded run)
+     - saturating error counters: 283 cells out, 332 in, 883 nets
+       rerouted; usid_top_eco SIGNOFF PASS
+     - top +31.8, counters +44.1, flat +31.3
+     - 0
+     - top +6.4, flat +3.5 (FF)
+     - 0
+     - 0
+     - top 951
+     - 035-eco-saturate
+   * - 036
+     - all, from a clean checkout, release bars
+     - make signoff: PASS (release 1.2), with release 1.1 rebuilt byte for
+       byte and the ECO's top signed off; hand-off of the ECO's top, 10 of
+       12 standalone cases in the router's timer
+     - pipe +8.5, ECMP +21.4, top +32.2, ECO's top +31.8, flat +31.3
+     - 0
+     - pipe +6.1, ECMP +10.1, top +6.2, ECO's top +6.4, flat +3.5 (FF)
+     - 0
+     - 0
+     - pipe 3,079, ECMP 2,872, top 946, ECO's top 951
+     - 036-release-signoff
