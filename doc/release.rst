@@ -42,6 +42,10 @@ Known limits of 1.2
   sign-off's 377.83 ps at SS and 640.69 against 643.82 ps at FF, and
   377.71 and 643.79 ps with the timer's same-net switching model off.
 * No run drives ``CNT_PROTOCOL`` or ``CNT_UPDATES`` past 65,536.
+* The release run's checkout lay outside the project's parent folder, so
+  its lock check had nothing to compare and stood as not applicable. Run
+  again on the same commit beside the locked files, it passed for all four
+  configurations (run 036).
 * The limits of release 1.1 stand, with the top's figures above.
 
 Release 1.1
