@@ -216,7 +216,4 @@ signoff:
 # Views, budgets and pin orders handed to chip integration
 -include handoff.mk
 
--include eco.mk
--include tools/eco.mk
-
 -include ci.mk

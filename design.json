@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=ahb",
-      "+test=ranges"
+      "+test=ranges",
+      "+test=saturate"
     ]
   },
   "spec": "doc/plan.rst",

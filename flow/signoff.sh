@@ -33,33 +33,27 @@ level_run() {
 # Partitions to GDS, with the views and abstracts that the top reads
 run layout_partitions $make -j 2 gds-pipe route-pipe gds-ecmp route-ecmp
 
-# Partition sign-off beside the top's layout and the ECO on the routed top
+# Partition sign-off beside the top's layout
 level_run usid_pipe 4 &
 level_run usid_ecmp 4 &
 run layout_top $make final-top gds-top views-top picture-top
-run layout_eco $make eco-layout-saturate eco-frozen-saturate
 wait
 
-# The released top and the ECO's top signed off beside the scan, reset and target checks, on each
-# top, and the ECO's bench on the release's RTL
-level_run usid_top 6 &
-level_run usid_top_eco 6 &
+# The top signed off beside the scan, reset and target checks
+level_run usid_top 8 &
 run scan_sim $make scan-sim
 run xprop $make xprop
 run check_targets $make check-targets
-run eco_checks $make eco-scan-sim-saturate eco-xprop-saturate eco-bench-released-saturate
 wait
 
 # Flat timing reads the parasitics of the sign-off runs
 run flat_timing $make flat-timing
-run eco_flat_timing $make eco-flat-timing-saturate
-run checksums $make eco-checksums
 
 # Summary: each level's verdict line and each own check's result
 echo
 echo "make signoff summary ($(git rev-parse --short HEAD 2>/dev/null || echo 'no commit'))"
 failed=0
-for level in usid_pipe usid_ecmp usid_top usid_top_eco; do
+for level in usid_pipe usid_ecmp usid_top; do
   log=$out/signoff_$level.log
   verdict=$(grep -h "^SIGNOFF " "$log" 2>/dev/null | tail -1)
   case "$verdict" in
@@ -69,8 +63,7 @@ for level in usid_pipe usid_ecmp usid_top usid_top_eco; do
   esac
   printf '  %-12s %s\n' "$level" "$verdict"
 done
-for check in layout_partitions layout_top layout_eco scan_sim xprop check_targets eco_checks flat_timing \
-    eco_flat_timing checksums; do
+for check in layout_partitions layout_top scan_sim xprop check_targets flat_timing; do
   rc=$(awk -v name=$check '$1 == name { print $2 }' "$out/status")
   if [ "$rc" = "0" ]; then
     result=PASS
@@ -81,7 +74,6 @@ for check in layout_partitions layout_top layout_eco scan_sim xprop check_target
   printf '  %-18s %s\n' "$check" "$result"
 done
 grep -h "^flat .*\(PASS\|FAIL\)" "$out/flat_timing.log" 2>/dev/null | sed 's/^/    /'
-grep -h "^flat .*\(PASS\|FAIL\)" "$out/eco_flat_timing.log" 2>/dev/null | sed 's/^/    ECO /'
 if [ $failed -ne 0 ]; then
   echo "make signoff: FAIL"
   exit 1
