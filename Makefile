@@ -131,7 +131,22 @@ TARGET_DAMAGES := \
 
 .PHONY: check-targets check-targets-selftest
 
-check-targets: place-pipe place-ecmp place-top
+# The spare items read each level's database as the layout flow wrote it:
+# the placed one by default, the routed one with TARGET_STAGE=route.
+TARGET_STAGE ?= place
+ifeq ($(TARGET_STAGE),route)
+SPARE_DB_usid_pipe := $(BUILD)/usid_pipe/route/route.odb
+SPARE_DB_usid_ecmp := $(BUILD)/usid_ecmp/route/route.odb
+SPARE_DB_usid_top := $(TOP_BUILD)/6_final.odb
+SPARE_LAYOUTS := route-pipe route-ecmp final-top
+else
+SPARE_DB_usid_pipe := $(BUILD)/usid_pipe/place/place.odb
+SPARE_DB_usid_ecmp := $(BUILD)/usid_ecmp/place/place.odb
+SPARE_DB_usid_top := $(TOP_BUILD)/3_place.odb
+SPARE_LAYOUTS := place-pipe place-ecmp place-top
+endif
+
+check-targets: place-pipe place-ecmp place-top $(SPARE_LAYOUTS)
 	@mkdir -p $(TARGET_DIR)
 	@status=0; \
 	for level in $(TARGET_LEVELS); do \
@@ -141,6 +156,56 @@ check-targets: place-pipe place-ecmp place-top
 	  if [ $$rc -ne 0 ] || ! grep -q "^RESULT $$level PASS" $$log; then \
 	    echo "check-targets: $$level did not pass (exit $$rc, log $$log)"; status=1; \
 	  fi; \
+	done; \
+	for level in $(TARGET_LEVELS); do \
+	  case $$level in usid_pipe) db=$(SPARE_DB_usid_pipe);; usid_ecmp) db=$(SPARE_DB_usid_ecmp);; \
+	    *) db=$(SPARE_DB_usid_top);; esac; \
+	  log=$(TARGET_DIR)/$${level}_spares.log; \
+	  LEVEL=$$level SPARE_DB=$$db SPARE_STAGE=$(TARGET_STAGE) SPARE_TABLE=$(TARGET_DIR)/$${level}_spares_$(TARGET_STAGE).csv \
+	      $(LAYOUT_SHELL) flow/check_spares.tcl > $$log 2>&1; rc=$$?; \
+	  echo "spares of $$level from $$db"; \
+	  grep -E "^(TARGET|RESULT) |^  $$level " $$log; \
+	  if [ $$rc -ne 0 ] || ! grep -q "^RESULT $$level PASS" $$log; then \
+	    echo "check-targets: spares of $$level did not pass (exit $$rc, log $$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The spare items' self-test: each damage is written to a copy of the
+# level's database and must fail its own item
+SPARE_DAMAGES := \
+    group_removed:usid_pipe:spare_reach_logic \
+    output_loaded:usid_pipe:spare_outputs_open \
+    input_floating:usid_pipe:spare_inputs_tied \
+    unlocked:usid_pipe:spare_lock \
+    dont_touch_off:usid_pipe:spare_dont_touch \
+    flop_bypassed:usid_pipe:spare_flop_chains \
+    group_removed:usid_ecmp:spare_reach_logic \
+    output_loaded:usid_top:spare_outputs_open \
+    ahb_flops_on_core:usid_top:spare_reach_flop
+
+.PHONY: check-spares-selftest
+check-spares-selftest: $(SPARE_LAYOUTS)
+	@rm -rf $(TARGET_DIR)/spares_selftest
+	@mkdir -p $(TARGET_DIR)/spares_selftest
+	@status=0; dir=$(TARGET_DIR)/spares_selftest; \
+	for entry in $(SPARE_DAMAGES); do \
+	  damage=$${entry%%:*}; rest=$${entry#*:}; level=$${rest%%:*}; item=$${rest#*:}; \
+	  case $$level in usid_pipe) db=$(SPARE_DB_usid_pipe);; usid_ecmp) db=$(SPARE_DB_usid_ecmp);; \
+	    *) db=$(SPARE_DB_usid_top);; esac; \
+	  copy=$$dir/$${damage}_$$level.odb; \
+	  if ! LEVEL=$$level DAMAGE=$$damage SPARE_DB=$$db OUT=$$copy $(LAYOUT_SHELL) tests/cases/damage_spares.tcl \
+	      > $$dir/$${damage}_$$level.damage.log 2>&1 || [ ! -s $$copy ]; then \
+	    echo "selftest $$damage on $$level: no damaged copy written ($$dir/$${damage}_$$level.damage.log)"; status=1; continue; \
+	  fi; \
+	  log=$$dir/$${damage}_$$level.log; \
+	  LEVEL=$$level SPARE_DB=$$copy SPARE_STAGE=$(TARGET_STAGE) $(LAYOUT_SHELL) flow/check_spares.tcl > $$log 2>&1; rc=$$?; \
+	  if [ $$rc -ne 0 ] && grep -q "^TARGET $$level $$item .* FAIL$$" $$log && grep -q "^RESULT $$level FAIL" $$log; then \
+	    echo "selftest $$damage on $$level ($(TARGET_STAGE)): caught by $$item"; \
+	  else \
+	    echo "selftest $$damage on $$level ($(TARGET_STAGE)): NOT caught by $$item (exit $$rc, log $$log)"; status=1; \
+	  fi; \
+	  rm -f $$copy; \
 	done; \
 	exit $$status
 
@@ -168,13 +233,35 @@ check-targets-selftest: place-pipe place-ecmp place-top
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# The pictures in doc/pictures, copied from the routed levels' builds
+# The pictures in doc/pictures, copied from the routed levels' builds, and
+# the spare groups of each routed level highlighted, which takes OpenROAD's
+# GUI, drawn offscreen
 
-.PHONY: pictures
-pictures: gds-pipe gds-ecmp picture-top
+.PHONY: pictures spare-pictures
+SPARE_PICTURES := $(BUILD)/usid_pipe/route/spares.png $(BUILD)/usid_ecmp/route/spares.png $(TOP_BUILD)/spares.png
+spare-pictures: $(SPARE_PICTURES)
+
+$(BUILD)/usid_%/route/spares.png: $(BUILD)/usid_%/route/route.def flow/spares_picture.tcl
+	@echo "picture usid_$* spares"
+	@QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ LEFS="$(call asap7_lefs,usid_$*)" \
+	    openroad -no_splash -exit -gui flow/spares_picture.tcl > $(@D)/spares_picture.log 2>&1 \
+	    || { tail -5 $(@D)/spares_picture.log; exit 1; }
+	@grep -h "^picture:" $(@D)/spares_picture.log
+
+$(TOP_BUILD)/spares.png: $(TOP_BUILD)/6_final.def flow/spares_picture.tcl
+	@echo "picture usid_top spares"
+	@QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PARTITION_LEFS)" \
+	    openroad -no_splash -exit -gui flow/spares_picture.tcl > $(TOP_BUILD)/logs/spares_picture.log 2>&1 \
+	    || { tail -5 $(TOP_BUILD)/logs/spares_picture.log; exit 1; }
+	@grep -h "^picture:" $(TOP_BUILD)/logs/spares_picture.log
+
+pictures: gds-pipe gds-ecmp picture-top spare-pictures
 	cp $(BUILD)/usid_pipe/route/route.png doc/pictures/usid_pipe_route.png
 	cp $(BUILD)/usid_ecmp/route/route.png doc/pictures/usid_ecmp_route.png
 	cp $(BUILD)/usid_top/6_final.png doc/pictures/usid_top_route.png
+	cp $(BUILD)/usid_pipe/route/spares.png doc/pictures/usid_pipe_spares.png
+	cp $(BUILD)/usid_ecmp/route/spares.png doc/pictures/usid_ecmp_spares.png
+	cp $(TOP_BUILD)/spares.png doc/pictures/usid_top_spares.png
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation through every chain of the routed levels, and the

@@ -108,12 +108,16 @@ proc write_stage {stage} {
   write_db $build/$stage/$stage.odb
 }
 
+# Cells that repairs may not use
+set dont_use_cells {*DFFHQx4* *DFFLQ* *DFFASRHQN* *DHL* *DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
+
 # Constraints, wire values, and the cells that repairs may not use
 proc read_constraints {} {
   global design platform
   read_sdc constraints/$design.sdc
   source $platform/setRC.tcl
-  set_dont_use {*DFFHQx4* *DFFLQ* *DFFASRHQN* *DHL* *DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
+  global dont_use_cells
+  set_dont_use $dont_use_cells
   if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
   }

@@ -103,6 +103,20 @@ foreach inst [$block getInsts] {
     lappend leaf_gates {*}[split_clock_gate $inst 12 40.0]
   }
 }
+
+# Every leaf gate is at least an ICGx2 in LVT. Repair does not size a gate
+# on the clock path, and a copy that kept synthesis's ICGx1 in RVT, with
+# 73 ps of setup on its enable at SS, left S1's copy for a lone register
+# 84 um from hdr_valid 38 ps short after the tree.
+set resized 0
+foreach name $leaf_gates {
+  set gate [$block findInst $name]
+  if {[regexp {^ICGx(\d+)_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> drive vt] && ($drive < 2 || $vt ne "L")} {
+    $gate swapMaster [[ord::get_db] findMaster ICGx[expr {max($drive, 2)}]_ASAP7_75t_L]
+    incr resized
+  }
+}
+puts "cts: [llength $leaf_gates] leaf gates, $resized of them raised to LVT and at least ICGx2"
 detailed_placement
 
 # The layout tool's own options, such as a bound on skew, come from the hooks

@@ -39,11 +39,12 @@ level_run usid_ecmp 4 &
 run layout_top $make final-top gds-top views-top picture-top
 wait
 
-# The top signed off beside the scan, reset and target checks
+# The top signed off beside the scan, reset and target checks, the latter
+# with the spare cells read from each level's routed database
 level_run usid_top 8 &
 run scan_sim $make scan-sim
 run xprop $make xprop
-run check_targets $make check-targets
+run check_targets $make TARGET_STAGE=route check-targets check-spares-selftest
 wait
 
 # Flat timing reads the parasitics of the sign-off runs

@@ -4,6 +4,8 @@ set macro_masters {fakeram7_256x32}
 set utilization 0.52
 set lane_rows 216
 set core_rows [expr {4 * $lane_rows}]
+# Port registers whose rows to the edge the spare groups keep clear
+set spare_port_groups {feedthrough_in feedthrough_out}
 set scan_chains 6
 
 # Four lanes stacked north to south, lane 0 at the top. In each lane the

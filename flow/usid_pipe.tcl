@@ -3,6 +3,8 @@
 set macro_masters {fakeram7_256x34}
 set utilization 0.54
 set core_rows 200
+# Port registers whose rows to the edge the spare groups keep clear
+set spare_port_groups {header result}
 set scan_chains 10
 
 # M5 straps centred on the width, 2.4 um from either edge. From 0.3 um the

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. spares.tcl]
 read_db $::env(TOP_BUILD)/2_pdn.odb
 read_top_constraints
 
@@ -75,6 +76,19 @@ puts "place: $direct nets between partitions left as they are"
 # Global placement
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# Spare groups, placed and locked before the chains are stitched, so that the chains take their
+# flops. Their flops take clk_core or clk_ahb by the registers around them. The slot handshake flops
+# are the top's parser-side port registers, whose rows to the edge stay clear.
+set function_cells 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+        incr function_cells
+    }
+}
+insert_spares groups [spare_group_count $function_cells] clocks {clk_core clk_ahb} vt R \
+    dont_use $::env(TOP_DONT_USE) ports [lmap name {bubble_gnt bubble_req} {[port_flop $name] getName}] \
+    report $reports/spares.txt
 
 # Scan chains by location
 stitch_scan_chains
