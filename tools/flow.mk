@@ -16,6 +16,10 @@ quoted_list = $(subst $(space),$(comma) ,$(foreach item,$(1),'$(item)'))
 
 LAYPNR := BUILD=$(BUILD) LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads 4 -no_splash -exit
 
+# A session that reads the layout tool's own databases, for the project's
+# checks of what only the database holds (lock status, dont_touch)
+LAYOUT_SHELL := laypnr -threads 4 -no_splash -exit
+
 # laypnr stage: the script writes the checkpoint last, so a failed run leaves none
 define run_layout
 	@rm -f $@
@@ -56,7 +60,8 @@ $(BUILD)/%/scan/scan.odb: $(BUILD)/%/scan/inputs.sha256
 	@cat $(@D)/scan.txt
 
 $(BUILD)/%/global/inputs.sha256: $(BUILD)/%/scan/scan.odb FORCE
-	$(call content_hash,$< flow/scan_stitch.tcl flow/global.tcl $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))
+	$(call content_hash,$< flow/scan_stitch.tcl flow/spares.tcl flow/port_registers.tcl flow/global.tcl \
+	    $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))
 
 $(BUILD)/%/global/global.odb: $(BUILD)/%/global/inputs.sha256
 	$(call run_layout,global)

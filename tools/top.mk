@@ -99,7 +99,7 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/t
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl $(TOP_SHARED)
 	$(call top_stage,pdn,SS)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb flow/top/place.tcl flow/top/scan.tcl $(TOP_SHARED)
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb flow/top/place.tcl flow/top/scan.tcl flow/spares.tcl $(TOP_SHARED)
 	$(call top_stage,place,SS)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl $(TOP_CLOCK) $(TOP_SHARED)
