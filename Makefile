@@ -171,6 +171,16 @@ check-targets: place-pipe place-ecmp place-top $(SPARE_LAYOUTS)
 	done; \
 	exit $$status
 
+# The tables of spare cells in doc/spares, copied from the check's run on
+# the routed levels (make TARGET_STAGE=route check-targets)
+.PHONY: spare-tables
+spare-tables:
+	@for level in $(TARGET_LEVELS); do \
+	  table=$(TARGET_DIR)/$${level}_spares_route.csv; \
+	  test -s $$table || { echo "no $$table: run make TARGET_STAGE=route check-targets"; exit 1; }; \
+	  mkdir -p doc/spares; cp $$table doc/spares/$$level.csv; \
+	done
+
 # The spare items' self-test: each damage is written to a copy of the
 # level's database and must fail its own item
 SPARE_DAMAGES := \

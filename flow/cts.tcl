@@ -104,19 +104,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every leaf gate is at least an ICGx2 in LVT. Repair does not size a gate
-# on the clock path, and a copy that kept synthesis's ICGx1 in RVT, with
-# 73 ps of setup on its enable at SS, left S1's copy for a lone register
-# 84 um from hdr_valid 38 ps short after the tree.
-set resized 0
-foreach name $leaf_gates {
-  set gate [$block findInst $name]
-  if {[regexp {^ICGx(\d+)_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> drive vt] && ($drive < 2 || $vt ne "L")} {
-    $gate swapMaster [[ord::get_db] findMaster ICGx[expr {max($drive, 2)}]_ASAP7_75t_L]
-    incr resized
-  }
-}
-puts "cts: [llength $leaf_gates] leaf gates, $resized of them raised to LVT and at least ICGx2"
 detailed_placement
 
 # The layout tool's own options, such as a bound on skew, come from the hooks
@@ -198,6 +185,39 @@ report_clock_skew > $out/skew.txt
 # Repair at both corners
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Repair sizes most leaf gates for their enables, but it sets apart ends
+# far behind the others. A leaf gate that still misses on its enable and
+# still has synthesis's ICGx1 or RVT takes ICGx2 in LVT: S1's copy for a
+# lone register 84 um from hdr_valid kept ICGx1 in RVT, with 73 ps of setup
+# on its enable at SS, and ended 38 ps short here and 16.8 ps short after
+# routing. Raising every leaf gate before the tree made the tree 36 ps
+# slower, and larger sizes load hdr_valid's other gates.
+proc enable_slack {gate} {
+  set worst Inf
+  foreach path [find_timing_paths -path_delay max -to [get_pins $gate/ENA] -group_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $worst
+}
+set resized 0
+foreach name $leaf_gates {
+  set gate [$block findInst $name]
+  if {![regexp {^ICGx(\d+)_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> drive vt] || ($drive >= 2 && $vt eq "L")} {
+    continue
+  }
+  set slack [enable_slack $name]
+  if {$slack >= 0} {
+    continue
+  }
+  set before [[$gate getMaster] getName]
+  replace_cell $name ICGx[expr {max($drive, 2)}]_ASAP7_75t_L
+  puts [format "cts: leaf gate %s from %s to %s, enable slack %.1f ps from %.1f ps" $name $before \
+    [[$gate getMaster] getName] [enable_slack $name] $slack]
+  incr resized
+}
+puts "cts: $resized leaf gates sized for their enables"
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

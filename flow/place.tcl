@@ -9,15 +9,22 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # nets get trees; sign-off holds the design to Liberty's limits only.
 set_max_fanout 24 [current_design]
 
-# A buffer for each output that shares its net with logic. The scan chains
-# are stitched after the ports are buffered, and a chain that ends on a
-# register whose output also feeds logic leaves its scan_out on that net.
+# A buffer for each output that shares its net with logic or is driven by
+# anything but a buffer or an inverter. The scan chains are stitched after the ports are
+# buffered, so a chain that ends on a register whose output also feeds
+# logic leaves its scan_out on that net, and one that ends on a spare flop
+# leaves it on the flop's output alone.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 1} {
+    continue
+  }
+  set drivers [$net getITerms]
+  set driver [[[lindex $drivers 0] getInst] getMaster]
+  if {[llength $drivers] == 1 && [regexp {^(BUF|INV)} [$driver getName]]} {
     continue
   }
   set name [regsub -all {[][]} [$bterm getName] _]
