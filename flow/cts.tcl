@@ -104,6 +104,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The port buffer behind a gate's enable, through repeaters, or NULL
+proc enable_port_buffer {gate} {
+  set net [[$gate findITerm ENA] getNet]
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return NULL
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    foreach bterm [$input getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$driver getInst]
+      }
+    }
+    set net $input
+  }
+  return NULL
+}
+
+# Copies far from the port that enables them move part of the way toward
+# its buffer. S1's copies for a few registers 90 um east of hdr_valid kept
+# 22 ps of wire on their enable, whose budget is 222 ps less the gate's lead
+# on its registers, and the farthest missed by 0.5 ps at sign-off. A copy
+# over 30 um away moves a third of the distance beyond that, which its few
+# registers take as clock wire.
+set pulled 0
+foreach name $leaf_gates {
+  set gate [$block findInst $name]
+  set source [enable_port_buffer $gate]
+  if {$source eq "NULL"} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  lassign [$source getLocation] source_x source_y
+  set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+  set reach [ord::microns_to_dbu 30.0]
+  if {$distance <= $reach} {
+    continue
+  }
+  set share [expr {($distance - $reach) / 3.0 / $distance}]
+  $gate setLocation [expr {round($x + ($source_x - $x) * $share)}] [expr {round($y + ($source_y - $y) * $share)}]
+  incr pulled
+}
+puts "cts: $pulled leaf gates far from the port that enables them moved toward its buffer"
+
 detailed_placement
 
 # The layout tool's own options, such as a bound on skew, come from the hooks
@@ -157,6 +202,42 @@ proc mean_insertion {corner} {
   set times [dict get [register_arrivals] $corner]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
+
+# Tree buffers off the ends of the rows beside the macros. Those rows meet
+# the halo with an end cap, and their rails there draw from one side: in
+# the ECMP partition two BUFx12 at one such row end, on a shared VSS rail,
+# dropped 0.502% against the limit of 0.5%. A buffer within 1.5 um of a
+# halo moves 2 um further into its row, and legalization settles it.
+set halo_reach [ord::microns_to_dbu 1.5]
+set halo_step [ord::microns_to_dbu 2.0]
+set halo_width [ord::microns_to_dbu $macro_halo]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro [macro_instances] {
+    set edge [$macro getBBox]
+    if {[$box yMax] <= [$edge yMin] - $halo_width || [$box yMin] >= [$edge yMax] + $halo_width} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set east [expr {[$edge xMax] + $halo_width}]
+    set west [expr {[$edge xMin] - $halo_width}]
+    if {[$box xMin] >= $east && [$box xMin] - $east < $halo_reach} {
+      $inst setLocation [expr {$east + $halo_step}] $y
+      incr moved
+    } elseif {[$box xMax] <= $west && $west - [$box xMax] < $halo_reach} {
+      $inst setLocation [expr {$west - $halo_step - [$box dx]}] $y
+      incr moved
+    }
+  }
+}
+if {$moved} {
+  detailed_placement
+}
+puts "cts: $moved tree buffers moved off the row ends beside the macros"
 
 # Delay at the root up to the target that both partitions share, so that
 # the top's equal branches align the hop registers

@@ -164,6 +164,72 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -global_routing
 }
 puts "route: $trimmed steps off the hold padding of port inputs"
+
+# Enables of clock gates from a port, on the port's own buffer. S1's gates
+# take their enable from hdr_valid, which the budget brings 222 ps before
+# the next edge at the mean arrival, and they see the clock a gate delay
+# before their registers. Repair left them three BUFx12f from the pin, 77
+# ps, and they missed by 12 ps at sign-off; two deep took 65 ps and still
+# missed by 6 ps after routing. The port's buffer drives them all in about
+# 35 ps.
+proc repeater_chain {net} {
+  set nets {}
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    lappend nets $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $nets
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return {}
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return {}
+}
+
+set block [ord::get_db_block]
+set shallow 0
+set left {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm ENA]
+  set nets [repeater_chain [$pin getNet]]
+  set repeaters [expr {[llength $nets] - 1}]
+  if {$repeaters <= 1} {
+    continue
+  }
+  set inversions 0
+  foreach net [lrange $nets 0 [expr {$repeaters - 2}]] {
+    set driver [[$net getFirstOutput] getInst]
+    lappend left $driver
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+  }
+  if {$inversions % 2} {
+    continue
+  }
+  $pin disconnect
+  $pin connect [lindex $nets [expr {$repeaters - 1}]]
+  incr shallow
+}
+set removed 0
+foreach repeater [lsort -unique $left] {
+  set output [$repeater getFirstOutput]
+  if {[llength [[$output getNet] getITerms]] == 1 && ![llength [[$output getNet] getBTerms]]} {
+    set net [$output getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "route: $shallow clock gate enables moved onto their port's buffer, $removed repeaters left unloaded and removed"
+estimate_parasitics -global_routing
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
