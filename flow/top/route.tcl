@@ -460,7 +460,7 @@ set block [ord::get_db_block]
 # Partitions within a picosecond of their mean, and the top's registers within 8 ps of their aim,
 # inside the balance that the specification asks of the port registers (section Clocks, resets and
 # modes)
-set balance_passes 4
+set balance_passes 6
 set balance_tolerance 1.0
 set top_tolerance 8.0
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
