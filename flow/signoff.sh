@@ -33,13 +33,16 @@ level_run() {
 # Partitions to GDS, with the views and abstracts that the top reads
 run layout_partitions $make -j 2 gds-pipe route-pipe gds-ecmp route-ecmp
 
-# Partition sign-off beside the top's layout, then the top's sign-off and
-# the scan, reset and target checks beside them, the latter with the spare
-# cells read from each level's routed database
+# Partition sign-off beside the top's layout. The top's sign-off counts
+# each partition's power from the partition's own run, so it waits for them.
 level_run usid_pipe 4 &
 level_run usid_ecmp 4 &
 run layout_top $make final-top gds-top views-top picture-top
-level_run usid_top 5 &
+wait
+
+# The top signed off beside the scan, reset and target checks, the latter
+# with the spare cells read from each level's routed database
+level_run usid_top 8 &
 run scan_sim $make scan-sim
 run xprop $make xprop
 run check_targets $make TARGET_STAGE=route check-targets check-spares-selftest

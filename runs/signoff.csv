@@ -4,7 +4,7 @@ usid_ecmp,bench_latency_max_cycles,16
 usid_ecmp,bench_latency_min_cycles,16
 usid_ecmp,bench_lookups_per_cycle,4
 usid_ecmp,bench_update_lookups_per_cycle,3.799
-usid_ecmp,cell_area_um2,2871.82
+usid_ecmp,cell_area_um2,2916.63
 usid_ecmp,core_area_um2,15519.7
 usid_ecmp,die_area_um2,15519.7
 usid_ecmp,excepted_endpoints,0
@@ -15,30 +15,30 @@ usid_ecmp,power_mw,98.3561
 usid_ecmp,setup_slack_ns,0.021374
 usid_ecmp,synth_cells,13199
 usid_ecmp,timed_endpoints,14852
-usid_ecmp,wire_length_um,185613
+usid_ecmp,wire_length_um,175948
 usid_pipe,bench_cycles,3000
 usid_pipe,bench_latency_max_cycles,16
 usid_pipe,bench_latency_min_cycles,16
 usid_pipe,bench_lookups_per_cycle,4
 usid_pipe,bench_update_lookups_per_cycle,3.799
-usid_pipe,cell_area_um2,3078.57
+usid_pipe,cell_area_um2,3150.91
 usid_pipe,core_area_um2,9027.94
 usid_pipe,die_area_um2,9027.94
 usid_pipe,excepted_endpoints,0
 usid_pipe,exceptions,1
 usid_pipe,hold_slack_ns,0.006122
 usid_pipe,period_ns,0.889
-usid_pipe,power_mw,43.2623
+usid_pipe,power_mw,43.7146
 usid_pipe,setup_slack_ns,0.008522
 usid_pipe,synth_cells,11691
 usid_pipe,timed_endpoints,24632
-usid_pipe,wire_length_um,149670
+usid_pipe,wire_length_um,150300
 usid_top,bench_cycles,3000
 usid_top,bench_latency_max_cycles,16
 usid_top,bench_latency_min_cycles,16
 usid_top,bench_lookups_per_cycle,4
 usid_top,bench_update_lookups_per_cycle,3.799
-usid_top,cell_area_um2,946.009
+usid_top,cell_area_um2,987.416
 usid_top,core_area_um2,61394.4
 usid_top,die_area_um2,61394.4
 usid_top,excepted_endpoints,436
@@ -49,9 +49,9 @@ usid_top,max_delays_ns,0.889
 usid_top,period_ns,0.889
 usid_top,power_mw,274.38
 usid_top,setup_slack_ns,0.032236
-usid_top,synth_cells,3494
+usid_top,synth_cells,3469
 usid_top,timed_endpoints,10568
-usid_top,wire_length_um,81206.2
+usid_top,wire_length_um,81285.3
 usid_top_eco,bench_cycles,3000
 usid_top_eco,bench_latency_max_cycles,16
 usid_top_eco,bench_latency_min_cycles,16
