@@ -571,26 +571,27 @@ were stitched by location after placement.
      - 10
      - ``scan_in[10k+9:10k]``, ``scan_out[10k+9:10k]``
      - ``clk_core``
-     - 556 or 557
+     - 560 or 561
    * - ``usid_ecmp``
      - 6
      - ``scan_in[45:40]``, ``scan_out[45:40]``
      - ``clk_core``
-     - 494
+     - 502 or 503
    * - ``usid_top``
      - 2
      - bits 46 and 47
      - ``clk_core``
-     - 183 and 182
+     - 187 and 187
    * - ``usid_top``
      - 2
      - bits 48 and 49
      - ``clk_ahb``
-     - 282 and 281
+     - 284 and 284
 
-The flop counts are from the scan shift simulation of the routed block
-(run 030). In shift mode both clocks run at 100 MHz, so loading the longest
-chain takes 557 cycles, or 5.57 us. Every ASAP7 scan flop has only a QN
+The flop counts are those of release 1.3, spare flops included (section
+Spare cells), from the scan shift simulation of the routed block (run
+038). In shift mode both clocks run at 100 MHz, so loading the longest
+chain takes 561 cycles, or 5.61 us. Every ASAP7 scan flop has only a QN
 output, so each chain inverts at every stage, and a chain's ``scan_out`` can
 carry its data inverted. The chain lists that the layout writes for each
 level give the parity of each chain.
@@ -609,6 +610,83 @@ every output, ``bubble_req``, ``irq`` and the AHB responses included, means
 nothing while ``scan_en`` is 1. Both resets must therefore be applied after
 shift mode before the block is used again (the specification, section
 Scan).
+
+Spare cells
+-----------
+
+From release 1.3 every level carries spare groups for fixes in metal
+alone. Each group has thirteen cells in RVT, named ``spare_g<group>_<index>``:
+index 0 a TIELOx1, 1 to 10 INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1,
+OAI21x1, XOR2x1, XNOR2x1, AND2x2 and OR2x2, and 11 and 12 two SDFHx1. The
+tie cell drives every gate input and both flops' D pins, and the gates'
+outputs are open. The figures are from the routed levels of release 1.3
+(run 038).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells (gates, flops, ties)
+     - Share of the function cells, of their area
+     - Farthest register from a group, from a spare flop of its clock
+     - Spare flops' clocks
+   * - ``usid_pipe`` (each of four)
+     - 20
+     - 260 (200, 40, 20)
+     - 1.56% of 16,647, 1.17% of 3,103 um2
+     - 19.8 um, 20.8 um
+     - 40 on ``clk_core``
+   * - ``usid_ecmp``
+     - 25
+     - 325 (250, 50, 25)
+     - 1.76% of 18,489, 1.60% of 2,852 um2
+     - 19.8 um, 21.1 um
+     - 50 on ``clk_core``
+   * - ``usid_top``
+     - 7
+     - 91 (70, 14, 7)
+     - 1.23% of 7,390, 1.37% of 933 um2
+     - 16.3 um, 17.9 um
+     - 9 on ``clk_core``, 5 on ``clk_ahb``
+
+Every register of a level has a group within 25 um (Manhattan, at cell
+origins) and a spare flop of its own clock within 25 um. In the top, a
+group's flops take the clocks of the registers within 22 um of it, one of
+each where both meet, so a new register in the AHB logic takes a
+``clk_ahb`` spare and makes no crossing that the design lacks. The spare
+flops are sinks of their clock's tree and links of the level's scan chains
+(SE on ``scan_en``, SI from the chain, QN to the next scan input alone), so
+using one changes no tree and no chain. The chain lengths in section Scan
+include them.
+
+The spares and tie cells are placed LOCKED and keep their places through
+every repair, legalization and fill; the gates and tie cells are
+dont_touch. The groups sit outside macro halos, channels, a 3 um band
+along the edges with pins and the rows of the header and result port
+registers. The table of each level's spares, with group, index, name,
+place, cell, function and clock, is generated from the routed database by
+the target check (``make TARGET_STAGE=route check-targets``, then ``make
+spare-tables``) and committed in doc/spares.
+
+A metal-only fix uses them so:
+
+1. Find the nearest free spare of each function needed in the level's
+   table, within the group nearest the logic to change.
+2. Take the spare's inputs off the group's tie net and put them on the
+   function nets, and connect its output (open until then) to the loads.
+   A spare flop keeps CLK, SE and SI; its D moves from the tie net to the
+   new logic, and its QN, which already feeds the next scan input, also
+   feeds the new loads, so the chain stays whole. QN inverts, as on every
+   flop of the kit.
+3. Reroute only the touched nets on the frozen base layers, and keep the
+   unused spares on their tie cell.
+
+The target check of release 1.3 shows for every level that the spares are
+as planned: share, area, group contents, reach for logic and for a flop
+of each clock, every spare input on its tie cell, no gate output loaded,
+every spare flop in a chain with its output on the next scan input alone,
+the lock status and dont_touch.
 
 SRAM macros
 -----------

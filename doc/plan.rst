@@ -556,6 +556,89 @@ be applied after shift mode before the block is used again. The macros
 keep their contents through shift mode and both resets, since their chip
 enables are held low.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 every level carries spare cells, so that a later fix can
+be made in metal alone: each pipe (one layout, so all four copies carry
+them), the ECMP partition and the top. A spare group holds thirteen cells
+of the level's RVT flavour, all from the cells that the flow allows: an
+inverter (INVx1), a buffer (BUFx2), NAND2x1, NOR2x1, AOI21x1, OAI21x1,
+XOR2x1, XNOR2x1, AND2x2, OR2x2, two scan flops of the design's own type
+(SDFHx1) and a tie-low cell (TIELOx1). The tie cell drives every gate
+input and both flops' D pins; gate outputs stay open. A group is 1.82 um2,
+set as three rows 2.43 um wide so that it also fits the columns beside
+the macros, and its cells are named ``spare_g<group>_<index>``: index 0
+is the tie cell, 1 to 10 the gates in the order above, 11 and 12 the
+flops.
+
+The plan's figures and their derivation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Derivation
+   * - share
+     - 1% to 2% of the level's function cells after routing
+     - Release 1.1 routed 16,422 function cells in a pipe, 18,655 in the
+       ECMP partition and 7,351 in the top, so 13 to 25, 14 to 28 and 6
+       to 11 groups. The layout script asks for 1.75% of the function
+       cells at global placement, over 13 cells a group, because routing
+       grows the cells by a tenth to a fifth (pipe 13,568 to 16,422, ECMP
+       16,816 to 18,655 in release 1.1).
+   * - flops
+     - about one in six spare cells
+     - two flops beside ten gates in each group
+   * - reach
+     - every register within 25 um (Manhattan, cell origins) of a group,
+       and of a spare flop of its own clock
+     - A diamond lattice of pitch p has a point within p of every place,
+       with one point for every 2 x p x p of area. The script keeps the points that
+       have a register within p, at the largest pitch up to 20 um that
+       gives the groups asked for; the 5 um left below 25 um covers a
+       group's offset from its point and the registers' moves in
+       legalization. A register still over 22 um from a group, or from a
+       spare flop of its clock, gets a group of its own.
+   * - clocks
+     - a spare flop takes the clock of the registers around it
+     - ``clk_core`` in the partitions. In the top, where 61% of the
+       registers are on ``clk_ahb``, a group takes the clocks of the
+       registers within 22 um, one flop of each where both meet.
+   * - placement
+     - on the lattice, in the standard-cell area
+     - outside macro halos (1.08 um), placement blockages, channels
+       between macros up to 12 um wide (the top's 4.32 um and 8.208 um
+       channels; the partitions' 15.7 to 20 um gaps between macro pairs
+       hold logic and registers and take groups), a 3 um band along the
+       die's edges where the pins are, and the rows (one row either side
+       too) from the edge to 3 um past each header or result port
+       register, whose budgets leave no room for detours. The ECMP
+       partition's result path is a feedthrough without registers, and
+       the top's parser-side port registers are the slot handshake flops.
+   * - scan
+     - spare flops in the level's chains
+     - SE on ``scan_en``, SI and the scan output in the chain by
+       location like any flop, so full scan holds before and after one is
+       used; the chains stay at most 600 flops.
+   * - protection
+     - every spare and its tie cell LOCKED from creation; gates and tie
+       cells dont_touch; flops not dont_touch
+     - Locked cells do not move in any later legalization, repair or
+       fill. The tree builder stops at a dont_touch sink, so the flops
+       are kept by their lock alone.
+   * - area
+     - about 1% to 2% of the level's cell area
+     - 1.82 um2 a group; the outlines, port budgets, pin orders and clock
+       structure of release 1.1 absorb it, so no die-area goal moves.
+
+The groups are made by ``flow/spares.tcl`` after global placement, before
+the chains are stitched and the tree is built. The floorplan and scan
+target check reads the spares from each level's database (section
+Verification) and writes the table of spares that the ECO scripts and
+chip integration use (the integration notes, section Spare cells).
+
 Floorplan
 ---------
 
@@ -712,6 +795,12 @@ sign-off does not make:
   utilization, keep-outs, pin edges and layers, macro orientation, chain
   count and length, routing layers, the top's aspect ratio and channel
   widths, and the SLVT share
+* the spare cells of every routed level, read from its database: count
+  and share, area, group contents, reach for logic and for a flop of each
+  clock, every spare input on its tie cell, no gate output loaded, each
+  spare flop's output on the next scan input alone, every spare flop in a
+  chain, lock status and dont_touch; with a self-test on damaged copies
+  (one group removed, a gate output loaded and seven more)
 * flat timing of the routed top with every partition's netlist and
   parasitics, in both modes at SS and FF, which must show no violation on
   any path, including every path across a partition edge, hold the port
@@ -721,7 +810,7 @@ sign-off does not make:
 A check that cannot run, or whose report is missing, fails the target.
 CI runs the function checks, the pipe's flow through global placement
 with its equivalence check, early sign-off of every placed level and the
-target check on every landing.
+target check, spares included, on every placed level on every landing.
 
 RTL freeze
 ----------
@@ -755,3 +844,8 @@ review or a failing test, and its run record gives it.
 Cells after routing leave out fillers, taps and macros. The block holds
 63,457 cells after synthesis and 92,116 after routing, against the
 estimate of about 112,000; nothing was added to reach a size.
+
+The one RTL change since then is release 1.2's: the six SEC-DED error
+counters saturate. It was made first as a functional ECO on release 1.1's
+routed top (run 035) and then folded into rtl/ for release 1.3 by the
+ECO's own patches, applied as they stood.
