@@ -39,4 +39,5 @@ foreach control {"Nets/Signal" "Nets/Clock" "Nets/Power" "Nets/Ground" "Misc/Ins
   lappend options -display_option [list $control false]
 }
 lappend options -display_option [list "Misc/Instances/Names" true]
-save_image -area $area -resolution [expr {([lindex $area 2] - [lindex $area 0]) / 1400.0}] {*}$options $::env(PNG)
+set span [expr {max([lindex $area 2] - [lindex $area 0], [lindex $area 3] - [lindex $area 1])}]
+save_image -area $area -resolution [expr {$span / 1400.0}] {*}$options $::env(PNG)
