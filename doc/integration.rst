@@ -634,20 +634,20 @@ outputs are open. The figures are from the routed levels of release 1.3
    * - ``usid_pipe`` (each of four)
      - 20
      - 260 (200, 40, 20)
-     - 1.56% of 16,647, 1.17% of 3,103 um2
+     - 1.56% of 16,660, 1.17% of 3,115 um2
      - 19.8 um, 20.8 um
      - 40 on ``clk_core``
    * - ``usid_ecmp``
      - 25
      - 325 (250, 50, 25)
-     - 1.76% of 18,489, 1.60% of 2,852 um2
-     - 19.8 um, 21.1 um
+     - 1.75% of 18,544, 1.59% of 2,871 um2
+     - 19.9 um, 21.1 um
      - 50 on ``clk_core``
    * - ``usid_top``
      - 7
      - 91 (70, 14, 7)
-     - 1.23% of 7,390, 1.37% of 933 um2
-     - 16.3 um, 17.9 um
+     - 1.14% of 7,999, 1.31% of 975 um2
+     - 16.8 um, 18.5 um
      - 9 on ``clk_core``, 5 on ``clk_ahb``
 
 Every register of a level has a group within 25 um (Manhattan, at cell
@@ -706,48 +706,33 @@ What was checked
 
 Checked:
 
-- Whole sign-off of each level, all passing in run 034 (release 1.1), the
-  top on the partitions' routed views and GDS.
-  Setup slack at SS is +8.5 ps in the pipe, +21.4 ps in the ECMP partition
-  and +32.2 ps at the top. Hold slack at FF is +6.1, +10.1 and +6.2 ps.
-  The router left no marker at any level, and DRC and LVS pass within the
-  limits below.
+- Whole sign-off of each level with the release bars, all passing in run
+  038 (release 1.3), the top on the partitions' routed views and GDS.
+  Setup slack at SS is +9.2 ps in the pipe, +14.8 ps in the ECMP partition
+  and +25.4 ps at the top. Hold slack at FF is +6.1, +7.1 and
+  +8.3 ps. The router left no marker at any level, and DRC and LVS
+  pass within the limits below.
 - Flat timing of the whole block at SS and FF in both modes, on the
-  signed-off netlists and their parasitics (run 034). The worst setup slack
-  is +31.3 ps at SS, and the worst hold slack is +3.6 ps at FF on the header
-  crossing into ``u_pipe0``. Every crossing of a partition edge passes, and
-  every level's port registers meet the balance in section Insertion delay.
-- The partitions' timing views against flat timing, register by register
-  at SS, TT and FF (run 033, on the layout of release 1.1).
+  signed-off netlists and their parasitics (run 038). Setup and hold pass
+  on every path, every crossing of a partition edge included: the worst
+  setup is +25.6 ps at SS and the worst hold +8.1 ps at FF. The port
+  register balance passes at FF and fails at SS, where the port registers
+  of three pipes reach 13.0 to 13.9 ps from the block's mean against 12
+  ps (section Insertion delay, and the release notes).
+- The spare cells of every routed level, by the target check on the
+  layout's databases, and its self-test on damaged copies (run 038).
 - Static drop at every level, against 0.5% in the partitions and 1.5% in
-  the top's grid (run 034).
-- Function, by the self-checking testbench against the reference model, on
-  the RTL and on the routed netlists (run 030). It covers the lookup rate,
-  the 16-cycle latency, updates, both resets, and shift mode at the 10 ns
-  shift period followed by both resets.
+  the top's grid (run 038).
+- Function, by the self-checking testbench against the reference model,
+  with ten runs including ``saturate``, at every level's sign-off (run
+  038), with the gate-level simulation of each level's netlist.
 - Equivalence of each level's netlist with its RTL, with ``scan_en`` at 0
-  (run 031). In the pipe, 26 of 17,369 compare points rest on 20,000
-  random cycles rather than a proof, and in the ECMP partition 296 of
-  10,408.
-- The clock domain crossings at the top, by structure (run 031). Gray
-  coding and data stability are left to the testbench.
-- The scan shift simulation, which shifts a pattern through all 50 chains
-  of the routed block and checks each chain's length and parity (run 030).
-- The four-state reset check, which starts the block with every register
-  unknown and checks that every control output is 0 or 1 after both
-  resets, on the RTL and on the routed block (run 030).
-- The ECO of release 1.2 on the routed top (runs 035 and 036). The ECO's
-  top passes its whole sign-off with release 1.1's partitions, with setup
-  +31.8 ps at SS and hold +6.4 ps at FF, and [frozen] shows that only the
-  283 removed and 332 added cells changed in placement, with the ports,
-  pins, outline and clock tree as released. Flat timing with the ECO's top
-  gives +31.3 ps of setup at SS and +3.5 ps of hold at FF, and the scan
-  shift simulation and the four-state reset check pass on it.
-
-The partitions' layouts of run 034 are those of runs 030 to 032. The
-testbench, scan and four-state results of run 030 cover the partitions'
-netlists, and run 034 repeated the scan shift simulation and the four-state
-reset check on the whole routed block.
+  (run 038).
+- The clock domain crossings at the top, by structure (run 038).
+- The scan shift simulation through all 50 chains of the routed block,
+  spare flops included, and the four-state reset check on the RTL and on
+  the routed block (run 038).
+- The ECO of release 1.2 on release 1.1's routed top (runs 035 and 036).
 
 Not checked:
 
@@ -772,5 +757,7 @@ Not checked:
 - Flat timing at TT.
 - Scan test patterns and fault coverage. Only shifting was simulated, and
   the equivalence check compares nothing in shift mode.
-- Flat timing of release 1.2 at TT, and any ECO beyond the one of release
-  1.2.
+- Any ECO beyond the one of release 1.2, and any fix made with the spare
+  cells.
+- The hand-off of release 1.3, which stops at the flat timing's failure,
+  and so its standalone timing.

@@ -1,6 +1,84 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the next base spin, signed off by run 038, one ``make
+signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+8abe9b5. It holds release 1.2's saturating counters in the RTL and spare
+cells at every level, with the flow, floorplan, budgets and clock
+structure of release 1.1. Every level signs off with the release bars,
+and the run ends with ``make signoff: FAIL`` on flat timing's port
+register balance alone (Known limits of 1.3). The hand-off gathers only
+behind a passing flat timing, so none was gathered for this release.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+* The RTL, reference model and testbench hold release 1.2's change:
+  rtl/usid_counters.sv, model/usid_model.sv and tb/usid_tb.sv are release
+  1.1's with the ECO's three patches applied as they stood, and nothing
+  else in rtl/, constraints/ or tb/*.sv changed. The ``saturate`` run is
+  a run of the main bench; all ten runs take 5.2 s of the 40 s.
+* Every level carries spare groups of ten gates and two scan flops on a
+  tie-low cell: 20 in each pipe, 25 in the ECMP partition and 7 in the
+  top, 1.14% to 1.75% of each level's function cells. Every register has
+  a group, and a spare flop of its own clock, within 25 um (the
+  integration notes, section Spare cells). The spare flops are in the
+  chains, so the chains are 560 or 561 flops in the pipe, 502 or 503 in
+  the ECMP partition, 187 on ``clk_core`` and 284 on ``clk_ahb`` in the
+  top.
+* Release 1.2's ECO left the build with its patches, configurations and
+  targets, since its patches no longer apply. Release 1.2 is rebuilt and
+  its ECO made by ``make signoff`` at commit c4447f8.
+* The pipe's S1 clock gates take their enable from ``hdr_valid``'s port
+  buffer, and their far copies lie nearer it; a tree buffer no longer sits
+  at a row end beside a macro halo; a chain that ends on a spare flop gets
+  a port buffer; and the top's clock balance takes up to six passes (run
+  037).
+* The outlines, pin orders, port budgets and die areas are release 1.1's.
+* Sign-off's setup at SS is +9.2 ps in the pipe (1.2: +8.5 ps), +14.8 ps
+  in the ECMP partition (+21.4 ps) and +25.4 ps at the top (+31.8 ps);
+  hold at FF is +6.1, +7.1 and +8.3 ps (+6.1, +10.1 and +6.4 ps). Flat
+  timing gives +25.6 ps of setup at SS and +8.1 ps of hold at FF (+31.3
+  and +3.5 ps). Run 038 compares every level's figures with release
+  1.2's.
+
+Known limits of 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* Flat timing's port register balance fails at SS: the port registers of
+  ``u_pipe1``, ``u_pipe2`` and ``u_pipe3`` reach 13.4, 13.0 and 13.9 ps
+  from the block's mean against the 12 ps that the specification allows
+  (section Clocks, resets and modes), so ``make signoff`` ends with
+  flat_timing FAIL although every level signs off. Each level's mean is
+  within 3.2 ps, the top's 7.1 ps, and FF passes. The pipe's port
+  registers span 21.3 ps (release 1.1: 16.7 ps), from S1's header
+  registers 9.5 ps before their mean to the reset register ``rst_q`` 11.9
+  ps after it, on a second-level leaf buffer, which leaves under 3 ps for
+  the top's branches (run 037). The next spin needs a pipe tree that holds
+  its port registers within about 9 ps of their mean.
+* With flat timing failing, ``make handoff`` stops before it writes the
+  manifest, so release 1.3 has no hand-off and its standalone timing
+  (``make handoff-check``) was not run.
+* No run drives ``CNT_PROTOCOL`` or ``CNT_UPDATES`` past 65,536.
+* On the folded RTL the second mutant draw of the top leaves the same
+  four survivors as before (#7, #20, #90, #102), and no drawn mutant fell
+  on the saturation logic. The partitions' second draws were not rerun.
+* The spare cells are as planned by the target check, but no fix has yet
+  been made with them; the next ECO is the first to use them. The check
+  reads the lock status, dont_touch, ties, outputs and chains from the
+  databases, and the keep-outs by macro halos, blockages and the edge band;
+  the port registers' rows are kept clear by the layout script and are not
+  checked again.
+* The block power recorded for the top, 274.38 mW, is release 1.2's: a
+  sign-off run of the top counts each partition's power from the
+  partition's own run, and the release run's 276.1 mW lay within the 2%
+  of the record (run 038).
+* The limits of release 1.1 on the SRAM views, the extraction corners
+  and the bump array stand.
+
 Release 1.2
 -----------
 
@@ -41,6 +119,9 @@ Known limits of 1.2
   two misses are again the top in shift mode, 371.21 ps of setup against
   sign-off's 377.83 ps at SS and 640.69 against 643.82 ps at FF, and
   377.71 and 643.79 ps with the timer's same-net switching model off.
+* With flat timing failing, ``make handoff`` stops before it writes the
+  manifest, so release 1.3 has no hand-off and its standalone timing
+  (``make handoff-check``) was not run.
 * No run drives ``CNT_PROTOCOL`` or ``CNT_UPDATES`` past 65,536.
 * The release run's checkout lay outside the project's parent folder, so
   its lock check had nothing to compare and stood as not applicable. Run

@@ -306,3 +306,25 @@ a record beside this table.
      - 0
      - pipe 3,079, ECMP 2,872, top 946, ECO's top 951
      - 036-release-signoff
+   * - 037
+     - all
+     - fold, spare cells, closure trials
+     - pipe +9.2, ECMP +14.8 (sign-off, --only)
+     - 0
+     - pipe +6.1
+     - 0
+     - 0
+     - pipe 3,151, ECMP 2,917, top 987
+     - 037-spare-cells
+   * - 038
+     - all, from a clean checkout, release bars
+     - SIGNOFF PASS at every level (release 1.3); flat timing's port
+       register balance fails at SS (13.9 ps against 12), so make
+       signoff: FAIL and no hand-off
+     - pipe +9.2, ECMP +14.8, top +25.4, flat +25.6
+     - 0
+     - pipe +6.1, ECMP +7.1, top +8.3, flat +8.1 (FF)
+     - 0
+     - 0
+     - pipe 3,151, ECMP 2,917, top 987
+     - 038-release-signoff
