@@ -142,9 +142,16 @@ and latest port register in place of their mean, so that the top would
 centre each partition's span. The top's branches then landed within 3 ps
 of their aim, u_pipe3's port registers reached 15.0 ps from the block mean
 and the top's setup at SS fell to +2.3 ps, so the views keep the mean.
-The pipe's span of 21.3 ps leaves under 3 ps for the top's branch error,
-and that is not met; it stays open for the next spin (run 038, release
-notes).
+After the release run a fourth trial, on a scratch copy of the top only,
+aimed the ECMP branch 4 ps later and the pipes' 1 ps earlier at SS, so
+that the block's mean, which the pipes' 3,304 port registers dominate,
+would sit inside every pipe's window. The top's branch sizes could not
+hold that: after the balance ``u_pipe3`` lay 3.4 ps after the block's mean
+and the ECMP partition 1.8 ps before it, and ``u_pipe0`` and ``u_pipe3``
+failed at 12.2 and 15.3 ps. The pipe's span of 21.3 ps leaves under 3 ps
+for the top's branch error, which the branches do not meet, so the fix
+belongs in the pipe's tree: its port registers within about 9 ps of their
+mean. It stays open for the next spin (run 038, release notes).
 
 Figures for the record
 ----------------------
