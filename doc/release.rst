@@ -72,10 +72,11 @@ Known limits of 1.3
   databases, and the keep-outs by macro halos, blockages and the edge band;
   the port registers' rows are kept clear by the layout script and are not
   checked again.
-* The block power recorded for the top, 274.38 mW, is release 1.2's: a
-  sign-off run of the top counts each partition's power from the
-  partition's own run, and the release run's 276.1 mW lay within the 2%
-  of the record (run 038).
+* A sign-off run of the top counts each partition's power from the
+  partition's own run, so the top's figures are recorded from runs on the
+  release's build after its partitions' runs: the release's 276.1 mW lay
+  within 2% of release 1.2's 274.4 mW, and runs/signoff.csv now holds
+  276.08 mW with the release's slacks (run 038).
 * The limits of release 1.1 on the SRAM views, the extraction corners
   and the bump array stand.
 

@@ -143,3 +143,8 @@ and FF (release 1.1: 0.21 ps).
    FF     u_pipe3    826     134.2   132.6   132.6   132.5      0.08
 
 Not rerun: the partitions' second mutant draws, and flat timing at TT.
+
+After the run, ``signoff run signoff/NAME.toml --only slack,power --record``
+on this build wrote the release's slacks and power to runs/signoff.csv
+(pipe 43.71 mW, ECMP 98.13 mW, block 276.08 mW), since a release run may
+not record.

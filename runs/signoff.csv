@@ -9,10 +9,10 @@ usid_ecmp,core_area_um2,15519.7
 usid_ecmp,die_area_um2,15519.7
 usid_ecmp,excepted_endpoints,0
 usid_ecmp,exceptions,1
-usid_ecmp,hold_slack_ns,0.010074
+usid_ecmp,hold_slack_ns,0.007085
 usid_ecmp,period_ns,0.889
-usid_ecmp,power_mw,98.3561
-usid_ecmp,setup_slack_ns,0.021374
+usid_ecmp,power_mw,98.1265
+usid_ecmp,setup_slack_ns,0.014798
 usid_ecmp,synth_cells,13199
 usid_ecmp,timed_endpoints,14852
 usid_ecmp,wire_length_um,175948
@@ -26,10 +26,10 @@ usid_pipe,core_area_um2,9027.94
 usid_pipe,die_area_um2,9027.94
 usid_pipe,excepted_endpoints,0
 usid_pipe,exceptions,1
-usid_pipe,hold_slack_ns,0.006122
+usid_pipe,hold_slack_ns,0.006096
 usid_pipe,period_ns,0.889
 usid_pipe,power_mw,43.7146
-usid_pipe,setup_slack_ns,0.008522
+usid_pipe,setup_slack_ns,0.009182
 usid_pipe,synth_cells,11691
 usid_pipe,timed_endpoints,24632
 usid_pipe,wire_length_um,150300
@@ -43,12 +43,12 @@ usid_top,core_area_um2,61394.4
 usid_top,die_area_um2,61394.4
 usid_top,excepted_endpoints,436
 usid_top,exceptions,7
-usid_top,hold_slack_ns,0.00621
+usid_top,hold_slack_ns,0.008268
 usid_top,latency_spread_cycles,0
 usid_top,max_delays_ns,0.889
 usid_top,period_ns,0.889
-usid_top,power_mw,274.38
-usid_top,setup_slack_ns,0.032236
+usid_top,power_mw,276.08
+usid_top,setup_slack_ns,0.025419
 usid_top,synth_cells,3469
 usid_top,timed_endpoints,10568
 usid_top,wire_length_um,81285.3
