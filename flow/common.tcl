@@ -40,6 +40,20 @@ if {![info exists sync_first_stages]} {
 # partitions are built to
 set clock_insertion_target {SS 220 FF 135}
 
+# Mean clock arrival at the port registers at SS on the global routes, in
+# ps, that the delay at the root brings a partition to (see
+# flow/port_balance.tcl). The pipe has no delay at its root and reaches
+# 238 ps on the global routes (225 ps extracted). The ECMP partition, with
+# two BUFx4 at its root, reached 231 ps, and the top's branch to it, which
+# is shorter than the pipes', stayed at its slowest sizes within the slew
+# limit and 4.0 ps short of the partitions' mean at SS (run 039). The aim
+# is those 231 ps and the 4 ps that the branch lacked. Aimed at the pipe's
+# 238 ps, the ECMP partition still held its branch at the slowest sizes,
+# the top slowed the pipes' branches to meet it, and the block's insertion
+# grew 9 ps at SS and 7 ps at FF, which the top's LVT delay chain follows
+# with more growth from FF to SS than the partitions' trees have.
+set port_insertion_aim 235.0
+
 # Keep-out round the macros, and the straps that pins on M5 must miss
 set macro_halo 1.08
 if {![info exists m5_strap_offset]} {

@@ -2,6 +2,7 @@
 
 set corners {SS FF}
 source flow/common.tcl
+source flow/port_balance.tcl
 read_stage cts
 read_constraints
 set_routing_layers -signal M2-M6 -clock M2-M6
@@ -122,6 +123,15 @@ proc trim_hold_padding {setup_floor hold_floor} {
 # Repair on global routes
 report_corner_slack $out/slack_global.txt
 global_route -start_incremental
+
+# Port registers over 6 ps from their mean, moved or sized toward it, and
+# the delay at the root sized to the partitions' aim (see
+# flow/port_balance.tcl), ahead of repair; the budgets are counted again
+balance_port_registers $design 6.0 2.5 20.0 4 2 $out/port_balance.txt
+trim_root_delay $design $port_insertion_aim $out/port_balance.txt
+estimate_parasitics -global_routing
+read_constraints
+estimate_parasitics -global_routing
 
 # Scan hops from output port registers. The register's QN drives the
 # inverter and buffer ahead of the port and the next SI, and hold repair
