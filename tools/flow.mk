@@ -89,7 +89,7 @@ $(BUILD)/%/cts/cts.odb: $(BUILD)/%/cts/inputs.sha256
 
 # Routing, fill and the abstract for the top
 $(BUILD)/%/route/inputs.sha256: $(BUILD)/%/cts/cts.odb FORCE
-	$(call content_hash,$< flow/route.tcl $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))
+	$(call content_hash,$< flow/route.tcl flow/port_balance.tcl flow/port_registers.tcl $(call FLOW_SHARED,$*) tools/layout_hooks.tcl,$(LAYOUT_VERSION))
 
 $(BUILD)/%/route/route.odb: $(BUILD)/%/route/inputs.sha256
 	$(call run_layout,route)
