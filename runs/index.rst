@@ -328,3 +328,14 @@ a record beside this table.
      - 0
      - pipe 3,151, ECMP 2,917, top 987
      - 038-release-signoff
+   * - 039
+     - pipe, ECMP, top
+     - route with the port register balance; flat timing on OpenRCX's
+       extraction of every level
+     - router's timer: pipe 0.0, ECMP -18.4 (feed-through)
+     - ECMP -40.9
+     - pipe +30.0, ECMP +6.4
+     - 0
+     - 0
+     - pipe 3,152, ECMP 2,900
+     - 039-port-register-balance
