@@ -38,20 +38,20 @@ usid_top,bench_latency_max_cycles,16
 usid_top,bench_latency_min_cycles,16
 usid_top,bench_lookups_per_cycle,4
 usid_top,bench_update_lookups_per_cycle,3.799
-usid_top,cell_area_um2,987.416
+usid_top,cell_area_um2,941.868
 usid_top,core_area_um2,61394.4
 usid_top,die_area_um2,61394.4
 usid_top,excepted_endpoints,436
 usid_top,exceptions,7
-usid_top,hold_slack_ns,0.008268
+usid_top,hold_slack_ns,0.005571
 usid_top,latency_spread_cycles,0
 usid_top,max_delays_ns,0.889
 usid_top,period_ns,0.889
 usid_top,power_mw,276.08
-usid_top,setup_slack_ns,0.025419
+usid_top,setup_slack_ns,0.023891
 usid_top,synth_cells,3469
 usid_top,timed_endpoints,10568
-usid_top,wire_length_um,81285.3
+usid_top,wire_length_um,82427.2
 usid_top_eco,bench_cycles,3000
 usid_top_eco,bench_latency_max_cycles,16
 usid_top_eco,bench_latency_min_cycles,16
