@@ -339,3 +339,15 @@ a record beside this table.
      - 0
      - pipe 3,152, ECMP 2,900
      - 039-port-register-balance
+   * - 040
+     - all, from a clean checkout of b35fb68, release bars
+     - SIGNOFF PASS for both partitions; the top fails its record item
+       alone (cell area 4.6% under the record); flat timing passes with
+       its port register balance
+     - pipe +11.2, ECMP +14.4, top +23.9, flat +27.4
+     - 0
+     - pipe +7.1, ECMP +8.1, top +5.6, flat +5.6 (FF)
+     - 0
+     - 0
+     - pipe 3,152, ECMP 2,900, top 942
+     - 040-release-signoff
