@@ -210,6 +210,39 @@ than the partitions' branches and trees do. Partition-edge paths timed
 from the views now agree with flat timing to within the views' 0.2 ps, and
 every such path was also timed flat and passes.
 
+In release 1.3 the partitions balance their port registers on the global
+routes before repair (Partition floorplans, section Routing; run 039), so
+a pipe's port registers span 12.3 ps at SS, from 5.1 ps before their mean
+to 7.2 ps after it (first layout of 1.3: 21.3 ps). Flat timing of release
+1.3 (run 040):
+
+.. list-table:: Port register arrival against the block's mean, flat timing, release 1.3, ps
+   :header-rows: 1
+
+   * - Level
+     - SS, mean
+     - SS, widest register
+     - FF, mean
+     - FF, widest register
+   * - ``usid_top`` (7 port registers)
+     - +8.8
+     - 10.9
+     - -1.4
+     - 2.6
+   * - ``u_pipe0`` to ``u_pipe3`` (826 each)
+     - -0.5 to +2.6
+     - 9.8
+     - -0.8 to +1.5
+     - 8.0
+   * - ``u_ecmp`` (1,016)
+     - -2.6
+     - 9.9
+     - -1.9
+     - 7.7
+
+The block's mean is 375.0 ps at SS and 225.4 ps at FF. The top's mean is
+the nearest to its limit of 10 ps, for the reason above.
+
 .. list-table:: Clock arrival at the block's registers, ps
    :header-rows: 1
 
@@ -707,31 +740,38 @@ What was checked
 Checked:
 
 - Whole sign-off of each level with the release bars, all passing in run
-  038 (release 1.3), the top on the partitions' routed views and GDS.
-  Setup slack at SS is +9.2 ps in the pipe, +14.8 ps in the ECMP partition
-  and +25.4 ps at the top. Hold slack at FF is +6.1, +7.1 and
-  +8.3 ps. The router left no marker at any level, and DRC and LVS
+  041 (release 1.3), the top on the partitions' routed views and GDS.
+  Setup slack at SS is +11.2 ps in the pipe, +14.4 ps in the ECMP
+  partition and +23.9 ps at the top. Hold slack at FF is +7.1, +8.1 and
+  +5.6 ps. The router left no marker at any level, and DRC and LVS
   pass within the limits below.
 - Flat timing of the whole block at SS and FF in both modes, on the
-  signed-off netlists and their parasitics (run 038). Setup and hold pass
+  signed-off netlists and their parasitics (run 041). Setup and hold pass
   on every path, every crossing of a partition edge included: the worst
-  setup is +25.6 ps at SS and the worst hold +8.1 ps at FF. The port
-  register balance passes at FF and fails at SS, where the port registers
-  of three pipes reach 13.0 to 13.9 ps from the block's mean against 12
-  ps (section Insertion delay, and the release notes).
+  setup is +27.4 ps at SS and the worst hold +5.6 ps at FF. The port
+  register balance passes at both corners: at SS the top's port
+  registers sit 8.8 ps after the block's mean (limit 10) and the widest
+  port register is 10.9 ps from it (limit 12).
+- The hand-off of release 1.3 (run 041, 60 files) and its standalone
+  timing in the router's timer: ten of twelve cases agree with sign-off
+  within 2 ps; the top's shift-mode setup at SS and FF reads 6.6 and 3.0
+  ps under sign-off's, a miss of that timer's same-net switching model
+  (run 041's record).
+- The clock comparison of every partition's port registers alone, on the
+  views and flat at SS, TT and FF (run 041).
 - The spare cells of every routed level, by the target check on the
-  layout's databases, and its self-test on damaged copies (run 038).
+  layout's databases, and its self-test on damaged copies (run 041).
 - Static drop at every level, against 0.5% in the partitions and 1.5% in
-  the top's grid (run 038).
+  the top's grid (run 041).
 - Function, by the self-checking testbench against the reference model,
   with ten runs including ``saturate``, at every level's sign-off (run
-  038), with the gate-level simulation of each level's netlist.
+  041), with the gate-level simulation of each level's netlist.
 - Equivalence of each level's netlist with its RTL, with ``scan_en`` at 0
-  (run 038).
-- The clock domain crossings at the top, by structure (run 038).
+  (run 041).
+- The clock domain crossings at the top, by structure (run 041).
 - The scan shift simulation through all 50 chains of the routed block,
   spare flops included, and the four-state reset check on the RTL and on
-  the routed block (run 038).
+  the routed block (run 041).
 - The ECO of release 1.2 on release 1.1's routed top (runs 035 and 036).
 
 Not checked:
@@ -759,5 +799,3 @@ Not checked:
   the equivalence check compares nothing in shift mode.
 - Any ECO beyond the one of release 1.2, and any fix made with the spare
   cells.
-- The hand-off of release 1.3, which stops at the flat timing's failure,
-  and so its standalone timing.

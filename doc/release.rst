@@ -4,14 +4,21 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is the next base spin, signed off by run 038, one ``make
+Release 1.3 is the next base spin, signed off by run 041, one ``make
 signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
-8abe9b5. It holds release 1.2's saturating counters in the RTL and spare
-cells at every level, with the flow, floorplan, budgets and clock
-structure of release 1.1. Every level signs off with the release bars,
-and the run ends with ``make signoff: FAIL`` on flat timing's port
-register balance alone (Known limits of 1.3). The hand-off gathers only
-behind a passing flat timing, so none was gathered for this release.
+e65193e. It holds release 1.2's saturating counters in the RTL and spare
+cells at every level, with the floorplan, budgets and clock structure of
+release 1.1, and the partitions' port registers balanced on the global
+routes. Every level signs off with the release bars, flat timing passes
+in both modes at SS and FF with its port register balance, and the
+hand-off is gathered from that run's build.
+
+A first layout of 1.3, commit 8abe9b5 (run 038), signed off every level
+but failed flat timing's port register balance at SS, and was not
+released. The run after the fix, commit b35fb68 (run 040), built the
+same layouts as run 041 and failed only the top's record item, since the
+top's cell area had moved 4.6% from the recorded figure; the figure was
+recorded in a run of its own (commit e65193e) before run 041.
 
 Changes from 1.2
 ~~~~~~~~~~~~~~~~
@@ -23,12 +30,20 @@ Changes from 1.2
   a run of the main bench; all ten runs take 5.2 s of the 40 s.
 * Every level carries spare groups of ten gates and two scan flops on a
   tie-low cell: 20 in each pipe, 25 in the ECMP partition and 7 in the
-  top, 1.14% to 1.75% of each level's function cells. Every register has
+  top, 1.26% to 1.75% of each level's function cells. Every register has
   a group, and a spare flop of its own clock, within 25 um (the
   integration notes, section Spare cells). The spare flops are in the
   chains, so the chains are 560 or 561 flops in the pipe, 502 or 503 in
   the ECMP partition, 187 on ``clk_core`` and 284 on ``clk_ahb`` in the
   top.
+* The route stage balances each partition's port registers on the global
+  routes before repair (runs 039 and 040): clock gate copies, leaf
+  buffers and lone port registers over 6 ps from the port registers' mean
+  are tried on nearby tree nets and in other sizes, and the delay at a
+  partition's root is sized toward a common port register mean. The
+  pipe's port registers now lie -5.1 to +7.2 ps around their mean (first
+  layout: -9.3 to +12.0 ps), and the ECMP partition's insertion at SS
+  rose from 219.5 to 224.1 ps, toward the pipe's 226.4 ps.
 * Release 1.2's ECO left the build with its patches, configurations and
   targets, since its patches no longer apply. Release 1.2 is rebuilt and
   its ECO made by ``make signoff`` at commit c4447f8.
@@ -38,30 +53,40 @@ Changes from 1.2
   a port buffer; and the top's clock balance takes up to six passes (run
   037).
 * The outlines, pin orders, port budgets and die areas are release 1.1's.
-* Sign-off's setup at SS is +9.2 ps in the pipe (1.2: +8.5 ps), +14.8 ps
-  in the ECMP partition (+21.4 ps) and +25.4 ps at the top (+31.8 ps);
-  hold at FF is +6.1, +7.1 and +8.3 ps (+6.1, +10.1 and +6.4 ps). Flat
-  timing gives +25.6 ps of setup at SS and +8.1 ps of hold at FF (+31.3
-  and +3.5 ps). Run 038 compares every level's figures with release
-  1.2's.
+* Sign-off's setup at SS is +11.2 ps in the pipe (1.2: +8.5 ps), +14.4 ps
+  in the ECMP partition (+21.4 ps) and +23.9 ps at the top (+31.8 ps);
+  hold at FF is +7.1, +8.1 and +5.6 ps (+6.1, +10.1 and +6.4 ps). Flat
+  timing gives +27.4 ps of setup at SS and +5.6 ps of hold at FF (+31.3
+  and +3.5 ps). Runs 040 and 041 compare every level's figures with
+  release 1.2's.
 
 Known limits of 1.3
 ~~~~~~~~~~~~~~~~~~~
 
-* Flat timing's port register balance fails at SS: the port registers of
-  ``u_pipe1``, ``u_pipe2`` and ``u_pipe3`` reach 13.4, 13.0 and 13.9 ps
-  from the block's mean against the 12 ps that the specification allows
-  (section Clocks, resets and modes), so ``make signoff`` ends with
-  flat_timing FAIL although every level signs off. Each level's mean is
-  within 3.2 ps, the top's 7.1 ps, and FF passes. The pipe's port
-  registers span 21.3 ps (release 1.1: 16.7 ps), from S1's header
-  registers 9.5 ps before their mean to the reset register ``rst_q`` 11.9
-  ps after it, on a second-level leaf buffer, which leaves under 3 ps for
-  the top's branches (run 037). The next spin needs a pipe tree that holds
-  its port registers within about 9 ps of their mean.
-* With flat timing failing, ``make handoff`` stops before it writes the
-  manifest, so release 1.3 has no hand-off and its standalone timing
-  (``make handoff-check``) was not run.
+* Flat timing's port register balance passes with little room: the
+  top's port registers sit 8.8 ps after the block's mean at SS against
+  10 ps, and the widest port register is 10.9 ps from it against 12 (the
+  pipes' 9.8 ps, the ECMP partition's 9.9 ps). The top's LVT delay chain
+  grows more from FF to SS than the partitions' trees do, so the top
+  stays late at SS and early at FF (+8.6 and -2.0 ps from the
+  partitions' mean after its balance). SLVT buffers, whose delay grows
+  from FF to SS about as the partitions' trees do (1.6 to 1.7 times,
+  against 1.7 to 1.8 for LVT), would serve the chain better; the top has
+  no SLVT today.
+* The balance gained the ECMP partition nothing once extracted (its port
+  registers lie -7.3 to +5.4 ps around their mean, against -7.7 to +5.8
+  ps before): its global routes misjudge its leaves' arrivals. It sized 11
+  of its leaf buffers down, and its clock slew at TT rose from 27.0 to
+  51.1 ps against 60. The next spin should bound the balance's sizes by
+  the slew they give, or leave the ECMP partition's leaves alone.
+* The hand-off's standalone timing (``make handoff-check``, run 041)
+  misses two of its twelve cases, the top's shift-mode setup at SS and FF
+  on the crossing from ``u_ahb_slave.core_select`` into
+  ``u_core_access.value``: the router's timer reads 6.6 and 3.0 ps less
+  than sign-off, against 2 ps allowed. With that timer's same-net
+  switching model off the cases read within 0.1 ps of sign-off, as in
+  releases 1.1 and 1.2 (tools/README.rst); the check keeps the timer's
+  default and lists the two misses.
 * No run drives ``CNT_PROTOCOL`` or ``CNT_UPDATES`` past 65,536.
 * On the folded RTL the second mutant draw of the top leaves the same
   four survivors as before (#7, #20, #90, #102), and no drawn mutant fell
@@ -73,10 +98,8 @@ Known limits of 1.3
   the port registers' rows are kept clear by the layout script and are not
   checked again.
 * A sign-off run of the top counts each partition's power from the
-  partition's own run, so the top's figures are recorded from runs on the
-  release's build after its partitions' runs: the release's 276.1 mW lay
-  within 2% of release 1.2's 274.4 mW, and runs/signoff.csv now holds
-  276.08 mW with the release's slacks (run 038).
+  partition's own run, so the top's power is recorded from runs on the
+  release's build after its partitions' runs.
 * The limits of release 1.1 on the SRAM views, the extraction corners
   and the bump array stand.
 

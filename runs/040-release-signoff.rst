@@ -55,7 +55,44 @@ Run 041
 -------
 
 ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
-e65193e, the release of 1.3. Its result is below, once the run has ended.
+e65193e, the release of 1.3, from an empty build folder: 2,267 s.
+
+::
+
+   usid_pipe    SIGNOFF PASS usid_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   usid_ecmp    SIGNOFF PASS usid_ecmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   usid_top     SIGNOFF PASS usid_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   layout_partitions, layout_top, scan_sim, xprop, check_targets, flat_timing  PASS
+   flat SS func setup: worst 27.4 ps ... 0 endpoints failing
+   flat FF func hold: worst 5.6 ps ... 0 endpoints failing
+   make signoff: PASS
+
+The layouts are run 040's: the routed DEF files of the pipe, the ECMP
+partition and the top hash to the same values (SHA-256 070dfb68...,
+f5b073f7... and a766e9a4...), and every sign-off figure, flat timing's
+port register balance included, reads as in run 040.
+
+In the same checkout afterwards, ``make handoff HANDOFF_RUN=041``
+gathered 60 files with their manifest, and ``make clock-compare`` passed.
+``make handoff-check`` timed each level alone in the router's timer:
+
+::
+
+   PASS usid_pipe, usid_ecmp: func and shift at SS and FF (8 cases, within 0.2 ps of sign-off)
+   PASS usid_top func SS: worst_setup 23.83 (sign-off 23.89), worst_hold 30.59 (sign-off 30.77), ...
+   PASS usid_top func FF: worst_setup 158.55 (sign-off 158.57), worst_hold 5.59 (sign-off 5.57), ...
+   FAIL usid_top shift SS: worst_setup 313.98 (sign-off 320.54), ...
+   FAIL usid_top shift FF: worst_setup 614.01 (sign-off 616.97), ...
+   standalone timing: 2 of 12 failed
+
+The two misses are the top's shift-mode setup on the crossing from
+``u_ahb_slave.core_select`` into ``u_core_access.value``, as in releases
+1.1 and 1.2. Timed again with the router timer's same-net switching model
+off (the setting that tools/README.rst names, prepended to a copy of the
+check's script, outside the project's targets), the two cases read 320.46
+and 616.97 ps against sign-off's 320.54 and 616.97 ps, so the misses are
+that timer's alone. The check keeps the timer's default, and the two cases
+stay listed as its misses.
 
 Release 1.2 against release 1.3
 -------------------------------

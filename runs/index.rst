@@ -351,3 +351,15 @@ a record beside this table.
      - 0
      - pipe 3,152, ECMP 2,900, top 942
      - 040-release-signoff
+   * - 041
+     - all, from a clean checkout of e65193e, release bars (release 1.3)
+     - SIGNOFF PASS at every level; flat timing, scan shift, four-state
+       reset and target checks pass; hand-off gathered; standalone timing
+       misses the top's two shift-mode setup cases (router's timer)
+     - pipe +11.2, ECMP +14.4, top +23.9, flat +27.4
+     - 0
+     - pipe +7.1, ECMP +8.1, top +5.6, flat +5.6 (FF)
+     - 0
+     - 0
+     - pipe 3,152, ECMP 2,900, top 942
+     - 040-release-signoff
