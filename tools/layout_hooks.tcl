@@ -25,3 +25,16 @@ proc repair_routed {setup_margin hold_margin drc_report} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -repair_args {-skip_pin_swap} -route_args [list -output_drc $drc_report]
 }
+
+# The incremental placement can stall above its overflow target (GPL-1010),
+# and legalization then pays for the overlap in timing and routes. The
+# ECMP's stopped at 0.19 against 0.10 and overflowed M6 at global route; a
+# second run from where it stopped reached 0.0996.
+proc place_incremental {density} {
+  with_output_to_variable text {global_placement -timing_driven -incremental -density $density}
+  puts $text
+  if {[string match *GPL-1010* $text]} {
+    puts "incremental placement stopped above its target, placing again"
+    global_placement -timing_driven -incremental -density $density
+  }
+}
