@@ -21,6 +21,7 @@
     "rtl/usid_secded_dec.sv",
     "rtl/usid_secded_enc.sv",
     "rtl/usid_sequencer.sv",
+    "rtl/usid_macro_hold.sv",
     "rtl/usid_sram_256x32.sv",
     "rtl/usid_sram_256x34.sv",
     "rtl/usid_sync.sv",

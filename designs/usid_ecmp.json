@@ -2,6 +2,7 @@
   "top": "usid_ecmp",
   "files": [
     "rtl/usid_pkg.sv",
+    "rtl/usid_macro_hold.sv",
     "rtl/usid_sram_256x32.sv",
     "rtl/usid_secded_dec.sv",
     "rtl/usid_crc32.sv",
@@ -32,6 +33,7 @@
       "rtl/usid_clock_gate.sv",
       "rtl/usid_core_access.sv",
       "rtl/usid_counters.sv",
+      "rtl/usid_macro_hold.sv",
       "rtl/usid_pipe.sv",
       "rtl/usid_pipe_access.sv",
       "rtl/usid_pipe_stage.sv",

@@ -4,6 +4,7 @@
     "rtl/usid_pkg.sv",
     "rtl/usid_clock_gate.sv",
     "rtl/usid_pipe_stage.sv",
+    "rtl/usid_macro_hold.sv",
     "rtl/usid_sram_256x34.sv",
     "rtl/usid_secded_dec.sv",
     "rtl/usid_block_match.sv",
@@ -36,6 +37,7 @@
       "rtl/usid_crc32.sv",
       "rtl/usid_ecmp.sv",
       "rtl/usid_ecmp_lane.sv",
+      "rtl/usid_macro_hold.sv",
       "rtl/usid_member_scale.sv",
       "rtl/usid_reset_sync.sv",
       "rtl/usid_resets.sv",

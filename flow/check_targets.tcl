@@ -583,6 +583,7 @@ if {[catch {
 
   # Scan chains, traced on the placed netlist from each scan_in port
   set reset_sync_flops [module_flops {*}$reset_sync_module]
+  set macro_hold_flops [module_flops {*}$macro_hold_module]
   set sync_first_flops [module_flops {*}$sync_module]
   set chains {}
   set broken 0
@@ -638,6 +639,7 @@ if {[catch {
   set domain_count 0
   set unknown 0
   set resets_in 0
+  set holds_in 0
   set sync_ends 0
   set seen {}
   dict for {index order} $chains {
@@ -657,6 +659,10 @@ if {[catch {
         note scan_reset_sync "[$flop getName] in chain $index"
         incr resets_in
       }
+      if {[matches $macro_hold_flops [$flop getName]]} {
+        note scan_macro_hold "[$flop getName] in chain $index"
+        incr holds_in
+      }
       dict incr seen $flop
     }
     if {[dict size $domains] > 1 || [dict exists $domains unknown]} {
@@ -672,11 +678,12 @@ if {[catch {
   result scan_length $longest <=[dict get $targets chain_flops] [expr {$longest <= [dict get $targets chain_flops]}]
   result scan_domains $domain_count 1 [expr {$domain_count <= 1 && !$unknown}]
   result scan_reset_sync $resets_in 0 [expr {$resets_in == 0}]
+  result scan_macro_hold $holds_in 0 [expr {$holds_in == 0}]
   result scan_sync_ends $sync_ends 0 [expr {$sync_ends == 0}]
 
   set uncovered 0
   foreach flop $flops {
-    if {[matches $reset_sync_flops [$flop getName]]} {
+    if {[matches $reset_sync_flops [$flop getName]] || [matches $macro_hold_flops [$flop getName]]} {
       continue
     }
     set times [expr {[dict exists $seen $flop] ? [dict get $seen $flop] : 0}]

@@ -27,10 +27,10 @@ if {![info exists place_density]} {
   set place_density 0.6
 }
 
-# Scan keeps out the reset synchronizers, and no chain may end on the first
-# stage of a usid_sync
+# Scan keeps out the reset synchronizers and the macro chip enable hold,
+# and no chain may end on the first stage of a usid_sync
 if {![info exists scan_excluded]} {
-  set scan_excluded {*reset_sync*}
+  set scan_excluded {*reset_sync* u_macro_hold.*}
 }
 if {![info exists sync_first_stages]} {
   set sync_first_stages {*sync*.meta*}

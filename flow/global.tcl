@@ -34,7 +34,12 @@ dict for {name entry} [port_register_pins "" $design] {
 insert_spares groups [spare_group_count $function_cells] clocks clk_core vt R \
   dont_use $dont_use_cells ports $port_registers report $build/global/spares.txt
 stitch_scan_chains $scan_chains $build/global/scan_chains.txt
-global_placement -timing_driven -incremental -density $place_density
+
+if {[info procs place_incremental] ne ""} {
+  place_incremental $place_density
+} else {
+  global_placement -timing_driven -incremental -density $place_density
+}
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/global/paths.txt

@@ -14,6 +14,13 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # twentieth leaves none, and the detailed route still ends clean.
 set_global_routing_layer_adjustment M2-M6 0.05
 
+# M6 has no pins to reach, and over the ECMP's macros it is the only layer
+# for east-west wires. The feed-through band of lane 0 crosses there on
+# every M6 track, one or two over the twentieth held back.
+if {$design eq "usid_ecmp"} {
+  set_global_routing_layer_adjustment M6 0
+}
+
 set rules $platform/rcx_patterns.rules
 set setup_margin 20
 set hold_margin 10

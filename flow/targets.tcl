@@ -87,4 +87,5 @@ set target_open_sides {north}
 
 # Flops of these modules, by the register that forms their stages
 set reset_sync_module {usid_reset_sync chain}
+set macro_hold_module {usid_macro_hold (?:rst_pin_n|rst_low|armed|hold)}
 set sync_module {usid_sync meta}

@@ -113,6 +113,16 @@ module usid_ecmp
     rst_n_q <= rst_n;
   end
 
+  // Macro chip enable hold, from shift mode until the core reset after it
+  logic macro_hold;
+
+  usid_macro_hold u_macro_hold (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .hold(macro_hold)
+  );
+
   // Update port register (cycle 3)
   logic upd_valid_q;
   logic [2:0] upd_table_q;
@@ -167,6 +177,7 @@ module usid_ecmp
     .clk(clk_core),
     .rst_n(rst_n_q),
     .scan_en(scan_en),
+    .macro_hold(macro_hold),
     .key(hop0_key),
     .key_valid(hop0_key_valid),
     .range_valid(hop0_range_valid),
@@ -194,6 +205,7 @@ module usid_ecmp
     .clk(clk_core),
     .rst_n(rst_n_q),
     .scan_en(scan_en),
+    .macro_hold(macro_hold),
     .key(hop1_key),
     .key_valid(hop1_key_valid),
     .range_valid(hop1_range_valid),
@@ -221,6 +233,7 @@ module usid_ecmp
     .clk(clk_core),
     .rst_n(rst_n_q),
     .scan_en(scan_en),
+    .macro_hold(macro_hold),
     .key(hop2_key),
     .key_valid(hop2_key_valid),
     .range_valid(hop2_range_valid),
@@ -248,6 +261,7 @@ module usid_ecmp
     .clk(clk_core),
     .rst_n(rst_n_q),
     .scan_en(scan_en),
+    .macro_hold(macro_hold),
     .key(hop3_key),
     .key_valid(hop3_key_valid),
     .range_valid(hop3_range_valid),

@@ -8,6 +8,7 @@ module usid_ecmp_lane
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        macro_hold,
 
   input  logic [KEY_BITS-1:0]         key,
   input  logic                        key_valid,
@@ -145,6 +146,7 @@ module usid_ecmp_lane
   usid_sram_256x32 u_member0 (
     .clk(clk),
     .scan_en(scan_en),
+    .ce_hold(macro_hold),
     .ce(ce_s11[0]),
     .we(we_s11),
     .addr(addr_s11),
@@ -155,6 +157,7 @@ module usid_ecmp_lane
   usid_sram_256x32 u_member1 (
     .clk(clk),
     .scan_en(scan_en),
+    .ce_hold(macro_hold),
     .ce(ce_s11[1]),
     .we(we_s11),
     .addr(addr_s11),
@@ -165,6 +168,7 @@ module usid_ecmp_lane
   usid_sram_256x32 u_member2 (
     .clk(clk),
     .scan_en(scan_en),
+    .ce_hold(macro_hold),
     .ce(ce_s11[2]),
     .we(we_s11),
     .addr(addr_s11),
@@ -175,6 +179,7 @@ module usid_ecmp_lane
   usid_sram_256x32 u_member3 (
     .clk(clk),
     .scan_en(scan_en),
+    .ce_hold(macro_hold),
     .ce(ce_s11[3]),
     .we(we_s11),
     .addr(addr_s11),

@@ -83,6 +83,7 @@ module usid_pipe
   logic [9:0]                  range_offset;
   logic                        lookup;
 
+  logic                        macro_hold;
   logic [5:0]                  macro_ce;
   logic                        macro_we;
   logic [7:0]                  macro_addr;
@@ -133,8 +134,9 @@ module usid_pipe
     end
   end
 
-  // The command stays in the port register until the next one, which is at
-  // least 16 cycles later, so the write in cycle 5 still finds it there.
+  // The command stays in the port register until the next one, which comes
+  // at least four cycles later, so the S5 register still finds it there at
+  // the end of cycle 4.
   usid_pipe_stage #(
     .WIDTH(3 + 10 + UPD_DATA_BITS)
   ) u_upd_port (
@@ -278,10 +280,19 @@ module usid_pipe
     );
   end
 
+  // Macro chip enable hold, from shift mode until the core reset after it
+  usid_macro_hold u_macro_hold (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .hold(macro_hold)
+  );
+
   // Action tables
   usid_sram_256x34 u_local0 (
     .clk(clk_core),
     .scan_en(scan_en),
+    .ce_hold(macro_hold),
     .ce(macro_ce[0]),
     .we(macro_we),
     .addr(macro_addr),
@@ -292,6 +303,7 @@ module usid_pipe
   usid_sram_256x34 u_local1 (
     .clk(clk_core),
     .scan_en(scan_en),
+    .ce_hold(macro_hold),
     .ce(macro_ce[1]),
     .we(macro_we),
     .addr(macro_addr),
@@ -302,6 +314,7 @@ module usid_pipe
   usid_sram_256x34 u_local2 (
     .clk(clk_core),
     .scan_en(scan_en),
+    .ce_hold(macro_hold),
     .ce(macro_ce[2]),
     .we(macro_we),
     .addr(macro_addr),
@@ -312,6 +325,7 @@ module usid_pipe
   usid_sram_256x34 u_local3 (
     .clk(clk_core),
     .scan_en(scan_en),
+    .ce_hold(macro_hold),
     .ce(macro_ce[3]),
     .we(macro_we),
     .addr(macro_addr),
@@ -322,6 +336,7 @@ module usid_pipe
   usid_sram_256x34 u_wide0 (
     .clk(clk_core),
     .scan_en(scan_en),
+    .ce_hold(macro_hold),
     .ce(macro_ce[4]),
     .we(macro_we),
     .addr(macro_addr),
@@ -332,6 +347,7 @@ module usid_pipe
   usid_sram_256x34 u_wide1 (
     .clk(clk_core),
     .scan_en(scan_en),
+    .ce_hold(macro_hold),
     .ce(macro_ce[5]),
     .we(macro_we),
     .addr(macro_addr),

@@ -1,8 +1,10 @@
 // Update sequencer. It takes one entry from the queue, asks the parser for an
 // idle slot with a one-cycle bubble_req, and puts the encoded command on the
 // update bus in the cycle after the grant register. One request at most is
-// outstanding, and the next is made no sooner than 16 cycles after the grant,
-// so that two commands never share a stage of the partitions' shift lines.
+// outstanding. Requests are at least 16 cycles apart, so updates take at most
+// one slot in 16, and a request comes at least four cycles after the grant
+// before it (the pop of the next entry), so two commands reach the partitions
+// at least four cycles apart and never share a stage of their update lines.
 module usid_sequencer
   import usid_pkg::*;
   import usid_top_pkg::*;
@@ -44,7 +46,10 @@ module usid_sequencer
     grant <= bubble_gnt;
   end
 
-  assign accept = pending && grant;
+  // A grant answers the request from the cycle of the bubble_req pulse on.
+  // One sampled before the pulse meets the pulse cycle in the grant
+  // register, and is ignored.
+  assign accept = pending && !bubble_req && grant;
 
   // Entry taken from the queue. The holding register follows the head of
   // the queue until it holds an entry, so that its enable does not wait for
@@ -75,15 +80,17 @@ module usid_sequencer
         held_valid <= 1'b1;
       end
 
+      // The gap counts from the request, so that with the earliest grant
+      // the next request comes 16 cycles after this one
       if (held_valid && !pending && gap == '0) begin
         bubble_req <= 1'b1;
         pending <= 1'b1;
+        gap <= GAP_CYCLES;
       end
 
       if (accept) begin
         pending <= 1'b0;
         held_valid <= 1'b0;
-        gap <= GAP_CYCLES;
       end
     end
   end
@@ -116,7 +123,7 @@ module usid_sequencer
   end
 
   // The encoder takes most of a cycle, so its result is registered once
-  // before the update bus. An entry is accepted two cycles after its pop at
+  // before the update bus. An entry is accepted three cycles after its pop at
   // the earliest, when this register already holds it.
   always_ff @(posedge clk_core) begin
     encoded_held <= encoded;

@@ -1,7 +1,9 @@
-// Member table macro: chip enable held low in scan shift, read data registered
+// Member table macro: chip enable held low in shift mode and while the
+// partition's macro hold is set (usid_macro_hold), read data registered
 module usid_sram_256x32 (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        ce_hold,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -13,7 +15,7 @@ module usid_sram_256x32 (
 
   fakeram7_256x32 u_macro (
     .clk(clk),
-    .ce_in(ce & ~scan_en),
+    .ce_in(ce & ~scan_en & ~ce_hold),
     .we_in(we),
     .addr_in(addr),
     .wd_in(wdata),
