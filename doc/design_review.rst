@@ -31,9 +31,9 @@ stays open until that test or run exists and passes.
        slow synchronized status reaches the AHB side, and is lost.
      - medium
      - Pushes and core-domain accesses are refused from an AHB-domain copy
-       of ``rst_core_n``, and the core logic enters reset only 12 core
-       edges later, once the slave refuses. The refusal ends only after
-       the core logic is out of reset.
+       of ``rst_core_n``, and the partitions enter reset only at the 15th
+       core edge after it falls, once the slave refuses. The refusal ends
+       only after the core logic is out of reset.
      - bench run ``core_reset``
    * - R3
      - A double-bit error in a pipe's action word is counted in the core

@@ -125,9 +125,14 @@ writes Pin orders, both from the same sources as the hand-off.
 Clocks
 ------
 
-The two clocks are asynchronous to each other. Every crossing between
-them is a synchronizer, a Gray pointer or a handshake, and is bounded by a
-maximum delay of 889 ps with no hold check.
+The two clocks are asynchronous to each other. Each can run at any
+frequency up to its rated one and at any phase, as long as the period of
+``clk_ahb`` is one to four periods of ``clk_core``. This keeps the AHB
+slave refusing from before the core logic enters reset until it has left
+reset. Either clock can be stopped and started again between AHB
+transfers, and the block keeps its state. Every crossing between the
+clocks is a synchronizer, a Gray pointer or a handshake, and is bounded by
+a maximum delay of 889 ps with no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -304,15 +309,24 @@ flop has an asynchronous reset, so every flop in the block resets
 synchronously. Both clocks must therefore run while the resets are low.
 
 Both assertion and release are synchronized inside the block, so every
-partition enters and leaves reset at the same edge. The core logic enters
-reset 12 ``clk_core`` edges after ``rst_core_n`` falls and leaves it by the
-same path after it rises. The AHB slave starts answering pushes and
+partition enters and leaves reset at the same edge. The partitions take
+the reset at the 15th ``clk_core`` edge after ``rst_core_n`` falls (the
+twelve-stage synchronizer and delay chain, the top's driver register and
+each partition's port register). The release takes the same path, and the
+first header looked up is the one sampled at the 15th edge after
+``rst_core_n`` rises. The AHB slave starts answering pushes and
 core-domain accesses with ERROR within three ``clk_ahb`` cycles of
 ``rst_core_n`` falling, ahead of the core, and goes on until it has seen
 the core leave reset. While ``rst_ahb_n`` is low or being synchronized,
 ``ahb_hreadyout`` stays low. Either reset can be applied alone, and lookups
 go on under an AHB reset alone. What each reset clears is in the
 specification, section Resets.
+
+``rst_ahb_n`` is asserted only while the AHB fabric is itself in reset.
+Because ``ahb_hreadyout`` stays low through the block's AHB reset, a reset
+of the block alone while the bus runs would hold the bus for any transfer
+addressed to the block. That includes IDLE transfers, which AHB-Lite
+requires to be answered at once.
 
 The raw reset pins are timed only to the first synchronizer stage, with a
 maximum delay of 889 ps and no hold check (slack +669.1 ps at SS, run 031).
@@ -330,10 +344,13 @@ The sequencer writes every copy of a table entry in one idle slot that the
 parser gives it. It raises ``bubble_req`` for exactly one cycle, and the
 parser answers with ``bubble_gnt`` high for one cycle, in the cycle in
 which it presents the idle slot on all four header ports. The delay from
-request to grant is the parser's choice. At most one request is
-outstanding, requests are at least 16 cycles apart, and a grant with no
-request outstanding is ignored. ``bubble_req`` is low during a core reset,
-and the reset forgets an outstanding request. Updates cost at most one slot
+request to grant is the parser's choice. A grant in the cycle of the
+``bubble_req`` pulse or later answers the request, and a grant before the
+pulse is ignored. At most one request is outstanding. Requests are at
+least 16 cycles apart, counted from one pulse to the next, and each comes
+at least four cycles after the grant before it. ``bubble_req`` is low
+during a core reset, and the reset forgets an outstanding request.
+Updates cost at most one slot
 in 16. The testbench measured 4.0 lookups per cycle, and 3.80
 with updates at the full rate (run 030).
 
@@ -588,9 +605,10 @@ north edge.
 Scan
 ----
 
-Every flop except the reset synchronizers is scanned. Each level has its
-own chains, each chain lies in one clock domain, and each level's chains
-were stitched by location after placement.
+Every flop is scanned except the reset synchronizers and the four macro
+hold flops of each partition. Each level has its own chains, each chain
+lies in one clock domain, and each level's chains were stitched by
+location after placement.
 
 .. list-table::
    :header-rows: 1
@@ -634,11 +652,14 @@ holds it at 0 in function mode and at 1 in shift mode by case analysis, so
 no path from it is timed in either mode. The chip must set it before the
 first clock edge of a mode and hold it steady through that mode, for
 example by switching it with the clocks stopped. Besides selecting the scan
-input of every flop, ``scan_en`` turns every clock gate on and holds the
-chip enable of every SRAM macro low, so the macros keep their contents
-through shift mode.
+input of every flop in the chains, ``scan_en`` turns every clock gate on
+and holds the chip enable of every SRAM macro low, so the macros keep their
+contents through shift mode. Each partition goes on holding its macros'
+chip enables low after shift mode until the core reset that follows has
+been released at the partition, and a core reset of at least the specified
+length releases the hold.
 
-Shifting leaves every flop of both domains with arbitrary contents, and
+Shifting leaves every flop in the chains with arbitrary contents, and
 every output, ``bubble_req``, ``irq`` and the AHB responses included, means
 nothing while ``scan_en`` is 1. Both resets must therefore be applied after
 shift mode before the block is used again (the specification, section

@@ -110,7 +110,8 @@ Top ports
      - 26
      - east
      - core
-     - table ID (shift, decap) or member word (xconnect), else 0
+     - table ID in 15:0 with 25:16 zero (shift, decap), member word
+       (xconnect), else 0
    * - ``resk_err``
      - out
      - 2
@@ -240,7 +241,8 @@ come out in header order, one per cycle, with no back-pressure.
      - index ``(base + argument) mod 512``; base bit 9 ignored; shift by 32
    * - header valid in a granted slot
      - no result (``resk_valid`` low), counted in ``CNT_PROTOCOL``
-   * - grant with no request outstanding
+   * - grant before the ``bubble_req`` pulse, or with no request
+       outstanding
      - ignored; a header in that slot is looked up normally
    * - lookup and update of the same entry
      - headers ahead of the slot see the old entry, headers behind it the
@@ -258,19 +260,24 @@ Update slot handshake
 
 ``bubble_req`` is high for exactly one cycle per request, and no second
 request is made until the first is granted. Requests are at least 16 cycles
-apart. The parser answers each request with ``bubble_gnt`` high for one
-cycle, in the cycle in which it presents the idle slot on all four header
-ports. The delay from request to grant is the parser's choice. A grant with
-no request outstanding is ignored. ``bubble_req`` is low during a core
-reset, and a reset forgets an outstanding request.
+apart, counted from one pulse to the next, and each comes at least four
+cycles after the grant before it. The parser answers each request with
+``bubble_gnt`` high for one cycle, in the cycle in which it presents the
+idle slot on all four header ports. The delay from request to grant is the
+parser's choice. A grant in the cycle of the ``bubble_req`` pulse or later
+answers the request, and a grant before the pulse is ignored.
+``bubble_req`` is low during a core reset, and a reset forgets an
+outstanding request.
 
 AHB registers
 -------------
 
 All registers are 32 bits wide at word addresses. Registers marked core are
-in the core domain and are reached through a four-phase handshake: the
-access gets wait states (typically 4 to 8 ``clk_ahb`` cycles) and then its
-response. Unlisted bits read 0 and are ignored on write.
+in the core domain and are reached through a four-phase handshake. Such an
+access gets 4 to 8 ``clk_ahb`` wait states at the function-mode clocks (at
+most 10 with both clocks at 100 MHz) and then its response. Unlisted bits
+read 0 and are ignored on write. ``UPD_DATA0`` and ``UPD_DATA1`` read 0
+after an AHB reset.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +296,8 @@ response. Unlisted bits read 0 and are ignored on write.
      - ``STATUS``
      - read
      - AHB
-     - 0 queue full, 1 queue empty, 2 core in reset, 3 ``irq``
+     - 0 queue full, 1 queue empty, 2 core in reset, 3 the ``irq`` output
+       as it stands in the data phase
    * - 0x08
      - ``UPD_DATA0``
      - read, write
@@ -350,7 +358,8 @@ response. Unlisted bits read 0 and are ignored on write.
      - ``CNT_UPDATES``
      - read
      - core
-     - commands written to the tables
+     - commands given an update slot, a range push at or past
+       ``NUM_RANGES`` included
 
 Counters are 16 bits, count every event of a valid lookup (several in one
 cycle add up), and clear on a core reset. From release 1.2 the six SEC-DED
@@ -360,6 +369,11 @@ pass the limit leave the counter at 65,535 (65,533 plus 4 reads 65,535).
 ``CNT_PROTOCOL`` and ``CNT_UPDATES`` wrap at 65,536, so that software can
 compare ``CNT_UPDATES`` with its own count of pushes modulo 65,536. In
 releases 1.0 and 1.1 every counter wraps at 65,536.
+
+A lookup's action-word event is counted at the 10th ``clk_core`` edge after
+its header is sampled and its member-word event at the 15th, and a header
+dropped in a granted slot at the 5th. An update is counted at the 3rd edge
+after its grant is sampled.
 
 .. list-table:: Table codes for ``UPD_PUSH``
    :header-rows: 1
@@ -394,9 +408,10 @@ releases 1.0 and 1.1 every counter wraps at 65,536.
      - 
      - the push is answered ERROR and not queued (see Responses)
 
-Index bits above the ones listed are ignored, so a range push with index 70
-writes range 6. The raw flag matters only for codes 0 to 2. Every copy of an entry (four
-pipes, four ECMP lanes) is written in the same slot.
+Index and data bits above the ones listed are ignored, so a range push
+with index 70 writes range 6. The raw flag matters only for codes 0 to 2.
+Every copy of an entry (four pipes, four ECMP lanes) is written in the same
+slot.
 
 After power-up, software must write every local, wide and member entry
 before it sets the valid bit of any range, because the macros start with
@@ -413,7 +428,8 @@ random contents.
      - OKAY after one wait state; the entry is queued with the data
        registers' contents
    * - ``UPD_PUSH`` with table code 5 to 7
-     - ERROR after one wait state; nothing is queued
+     - ERROR after one wait state; nothing is queued. A full queue and a
+       core in reset are checked first and answered with no wait state.
    * - ``UPD_PUSH`` to a full queue
      - ERROR with no wait state; nothing is queued
    * - ``UPD_PUSH`` or core-domain access while the core is in reset
@@ -421,11 +437,14 @@ random contents.
    * - core-domain access that the core reset interrupts
      - ERROR, once the handshake has ended
    * - write to ``ID``, ``STATUS`` or a counter
-     - ERROR
+     - ERROR with no wait state
    * - unlisted address
-     - ERROR
+     - ERROR with no wait state
    * - any transfer while ``rst_ahb_n`` is low or being synchronized
-     - ``ahb_hreadyout`` stays low, so nothing completes
+     - ``ahb_hreadyout`` is low from the second ``clk_ahb`` edge after
+       ``rst_ahb_n`` falls, and high again from the third to fifth edge
+       after it rises, so nothing completes. A transfer that completes at
+       or before the second edge is served as usual.
    * - access in the first cycle after a reset ends
      - served as usual; a core-domain access waits for the handshake to
        settle
@@ -446,14 +465,18 @@ and refuses at once, without starting a handshake. An access whose address
 phase came just before the view rose is an interrupted one instead, and its
 ERROR follows the wait states of its handshake.
 
-The queue holds eight entries and keeps their order. Its full and empty
-flags, as the AHB side sees them, may lag the core side by a few cycles, so
-``STATUS`` can show full for a short time after an entry has left.
+The queue holds eight entries and keeps their order. The sequencer holds
+at most one more entry that it has popped, so nine pushes are accepted
+while grants are withheld. The queue's full and empty flags, as the AHB
+side sees them, may lag the core side by a few cycles, so ``STATUS`` can
+show full for a short time after an entry has left.
 ``CNT_UPDATES`` tells software that an update has reached the tables.
 
-``irq`` is high while the sticky flag is set, and falls within three
-``clk_ahb`` cycles after the ``IRQ_CLEAR`` write completes. After an AHB
-reset alone it rises again if the flag is still set.
+``irq`` is high while the sticky flag is set. It rises within three
+``clk_ahb`` cycles after a result with ``err`` 10 is at the result pins, and
+falls within three ``clk_ahb`` cycles after the ``IRQ_CLEAR`` write
+completes. After an AHB reset alone it rises again if the flag is still
+set.
 
 Partition ports
 ---------------

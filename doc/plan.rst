@@ -379,9 +379,10 @@ push enters an eight-entry asynchronous queue from the AHB domain to the
 core domain. The sequencer pops one entry, encodes it (unless raw), and
 pulses ``bubble_req`` for one cycle. The parser answers with ``bubble_gnt``
 high in the cycle in which it presents an idle slot on all four header
-ports. Each request earns exactly one grant, and at most one request is
-outstanding. A grant with no request outstanding is ignored and its slot
-passes as it came; a valid header in it is looked up normally.
+ports. Each request earns exactly one grant, in the cycle of the pulse or
+later, and at most one request is outstanding. A grant before the pulse, or
+with no request outstanding, is ignored and its slot passes as it came, so
+a valid header in it is looked up normally.
 
 The command then rides the update bus, and each partition delays it to the
 stage of its table, so that every copy is written in the one cycle in which
@@ -428,11 +429,16 @@ seen by every header behind the slot and by none ahead of it, in both
 stages. A macro word is read by one stage only, so a lookup never sees a
 mix of old and new fields.
 
-Because at most one request is outstanding and requests are at least 16
-cycles apart, two commands never share a shift line stage. The sequencer
-takes one entry per 16 cycles at most, so updates cost at most one header
-slot in 16, and the lookup rate with updates at full rate is
-``4 * 15/16 = 3.75`` per cycle.
+Requests are at least 16 cycles apart, counted from one ``bubble_req``
+pulse to the next. A request also comes at least four cycles after the
+grant before it, because the sequencer pops the next entry only after that
+grant. Two commands therefore reach the partitions at least four cycles
+apart and never share a shift line stage, and the pipe's update port
+register holds each command until the S5 register has taken it. With the
+queue never empty and each grant at most 12 cycles after its request, a
+request comes every 16 cycles and one entry is written every 16 cycles.
+Updates then cost one header slot in 16, and the lookup rate with updates
+at full rate is ``4 * 15/16 = 3.75`` per cycle.
 
 Power-up contents
 ~~~~~~~~~~~~~~~~~
@@ -468,6 +474,12 @@ four-phase request and acknowledge handshake carrying the register select
 or the interrupt clear), the interrupt (the sticky core flag through
 ``usid_sync`` to the ``irq`` flop) and the resets.
 
+Each clock can run at any frequency up to its rated one and at any phase,
+as long as the period of ``clk_ahb`` is one to four periods of
+``clk_core``. This keeps the AHB slave refusing from before the core logic
+enters reset until it has left reset. Either clock can be stopped and
+started again between AHB transfers, and the block keeps its state.
+
 The top balances ``clk_core`` at the registers that the block's ports and
 the partition edges start and end at. In flat timing at SS and at FF, the
 mean arrival at each level's port registers must lie within 10 ps of the
@@ -485,8 +497,9 @@ A reset that asserted asynchronously would reach the synchronous flops of
 five partitions at different edges (one pipe could write a table copy that
 another had dropped), so both assertion and release are synchronized:
 ``usid_reset_sync`` is a chain of plain flops whose first stage samples the
-raw reset, and its output is registered once more in each partition. Its
-flops stay out of the scan chains.
+raw reset, and its output is registered once in the top's driver register
+and once more at each partition's port. Its flops stay out of the scan
+chains.
 
 .. list-table::
    :header-rows: 1
@@ -495,12 +508,15 @@ flops stay out of the scan chains.
      - What it does
    * - core reset alone
      - The AHB slave refuses pushes and core-domain accesses (ERROR) from
-       at most three ``clk_ahb`` cycles after ``rst_core_n`` falls. The core
-       logic enters reset 12 ``clk_core`` edges after ``rst_core_n`` falls
-       (two synchronizer stages and a ten-stage delay), so that the slave is
-       already refusing when it does. The release takes the same path, and
-       the slave goes on refusing until it has seen, through a synchronizer,
-       that the core logic is out of reset. The pipelines, the sequencer and its
+       at most three ``clk_ahb`` cycles after ``rst_core_n`` falls. The
+       partitions' flops take the reset at the 15th ``clk_core`` edge after
+       ``rst_core_n`` falls (the twelve-stage synchronizer and delay chain,
+       the top's driver register and each partition's port register), so
+       the slave is already refusing when they do. The release takes the
+       same path, and the first header looked up is the one sampled at the
+       15th edge after ``rst_core_n`` rises. The slave goes on refusing
+       until it has seen, through a synchronizer, that the core logic is
+       out of reset. The pipelines, the sequencer and its
        outstanding request are cleared, and the ranges and blocks lose
        their valid bits, so every lookup misses. Results of headers in
        flight are lost. Counters and the sticky interrupt flag clear. The
@@ -516,8 +532,9 @@ flops stay out of the scan chains.
        nothing while its half is held. The core half is released first and
        the AHB half only once it has seen the core half released. Entries
        in the queue are discarded, including any push that completed in
-       the last three ``clk_ahb`` cycles before the refusal began. An entry
-       that the sequencer had already popped is still written under an AHB
+       the last three ``clk_ahb`` cycles before the refusal began. The
+       sequencer holds at most one popped entry, the oldest push not yet
+       counted in ``CNT_UPDATES``, and it is still written under an AHB
        reset alone. If the core logic enters reset before such an entry
        has reached its table, while it waits for its grant or rides the
        update bus, it is lost in every copy and the table keeps its old
@@ -526,11 +543,21 @@ flops stay out of the scan chains.
 Scan
 ~~~~
 
-Every flop except the reset synchronizers is scanned. Each level has its
-own chains, each within one clock domain and at most about 600 flops, and
-no chain ends on a synchronizer's first stage. The chains are stitched by
-location after global placement. ``scan_en`` also holds every macro's chip
-enable low and turns every clock gate on through its SE pin.
+Every flop is scanned except the reset synchronizers and the four macro
+hold flops of each partition. Each level has its own chains, each within
+one clock domain and at most about 600 flops, and no chain ends on a
+synchronizer's first stage. The chains are stitched by location after
+global placement. ``scan_en`` also turns every clock gate on through its SE
+pin and holds every macro's chip enable low.
+
+Shift mode leaves the access registers, the update line and the reset
+registers in front of the macros with arbitrary contents. Each partition
+therefore keeps its macros' chip enables low after shift mode too, until
+the core reset that follows has been released at its ``rst_n`` pin. The
+hold (``usid_macro_hold``, four plain flops) is set by ``scan_en`` and
+clears once the pin has been sampled low at two edges in a row and then
+high. One low sample does not count, because the top's reset driver
+register is arbitrary for the first edge after shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -549,12 +576,13 @@ enable low and turns every clock gate on through its SE pin.
      - ``scan_in[49:46]``
 
 In shift mode both clocks run at 100 MHz and ``scan_en`` is 1 by case
-analysis. Shifting leaves every flop of both domains with arbitrary
+analysis. Shifting leaves every flop in the chains with arbitrary
 contents, and the outputs, including ``bubble_req``, ``irq`` and the AHB
 responses, mean nothing while ``scan_en`` is 1. Both resets must therefore
 be applied after shift mode before the block is used again. The macros
 keep their contents through shift mode and both resets, since their chip
-enables are held low.
+enables are held low by ``scan_en`` and then by the hold. A core reset of
+the specified length releases the hold.
 
 Spare cells
 ~~~~~~~~~~~
