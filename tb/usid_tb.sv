@@ -12,7 +12,7 @@ module usid_tb;
   localparam int RESET_MIN_CYCLES = 16;
   localparam int SCAN_EN_HOLD = 10;
   localparam real WATCHDOG_NS = 30000.0;
-  localparam real SATURATE_WATCHDOG_NS = 100000.0;
+  localparam real LONG_WATCHDOG_NS = 100000.0;
 
   // Allowed windows
   localparam int RESET_EDGE_FIRST = 12;
@@ -224,14 +224,15 @@ module usid_tb;
                      r.valid, r.kind, r.dst, r.meta, r.arg, r.err);
   endfunction
 
-  // The saturate run takes about 60 us, the others well under 30 us. The
-  // plusarg is read here again because test_name is not yet set at time 0.
+  // The saturate and core_reset runs take about 60 us, the others well under
+  // 30 us. The plusarg is read here again because test_name is not yet set
+  // at time 0.
   initial begin
     string name;
     real limit;
     limit = WATCHDOG_NS;
-    if ($value$plusargs("test=%s", name) && name == "saturate") begin
-      limit = SATURATE_WATCHDOG_NS;
+    if ($value$plusargs("test=%s", name) && (name == "saturate" || name == "core_reset")) begin
+      limit = LONG_WATCHDOG_NS;
     end
     #(limit);
     fail($sformatf("watchdog: the run did not finish in %0d us", int'(limit / 1000.0)));
@@ -328,7 +329,20 @@ module usid_tb;
     logic [9:0]  index;
     logic [43:0] data;
     bit          raw;
+    int          pushed;
   } update_t;
+
+  // Shift mode. A member write is in the lanes' S11 register 11 cycles after
+  // its grant, an action write in the pipes' S5 register 5 cycles after it.
+  // The top's own chains end on the last scan_out bits, which the RTL ties
+  // to 0.
+  localparam int MEMBER_WRITE_CYCLE = 11;
+  localparam int ACTION_WRITE_CYCLE = 5;
+  localparam int SHIFT_LATE_GRANT = 15;
+  localparam int SHIFT_CYCLES = 130;
+  localparam int SHIFT_LIMIT = 200;
+  localparam int SCAN_CHAINS = usid_pkg::SCAN_CHAINS;
+  localparam int TOP_SCAN_LSB = usid_pkg::SCAN_CHAINS - usid_pkg::TOP_CHAINS;
 
   update_t queue_model[$];
   update_t request_entry;
@@ -355,11 +369,26 @@ module usid_tb;
   bit      scan_dirty;
   bit      scan_core_reset;
   bit      scan_ahb_reset;
+  int      scan_rise;
+  int      scan_fall;
+  bit      top_chains_shifted;
+  int      shift_expected;
+  int      shift_entry;
   int      shift_grant_due;
+  int      shift_grant_entry;
   int      shift_grants;
+  int      shift_member_grant;
+  int      shift_action_grant;
+  int      shift_member_cycle;
+  int      shift_action_cycle;
   int      catch_offset;
   bit      catch_grant;
   int      caught_grants;
+  int      grant_plan[$];
+  int      spacing_misses;
+  bit      early_wanted;
+  int      last_early;
+  int      early_cases;
 
   initial begin
     request_outstanding = 0;
@@ -383,6 +412,10 @@ module usid_tb;
     catch_offset = -1;
     catch_grant = 0;
     caught_grants = 0;
+    spacing_misses = 0;
+    early_wanted = 0;
+    last_early = -1000;
+    early_cases = 0;
   end
 
   function automatic int recent_requests();
@@ -423,6 +456,7 @@ module usid_tb;
     logic [127:0] dst;
     logic [187:0] key;
     logic [15:0]  meta;
+    string        note;
   } header_t;
 
   template_t pool[$];
@@ -554,6 +588,7 @@ module usid_tb;
   //--------------------------------------------------------------------------
 
   result_t expect_ring [4][64];
+  string   note_ring [4][64];
   result_t held [4];
   bit      check_results;
   int      check_start;
@@ -630,6 +665,7 @@ module usid_tb;
     bit any_distinct;
     bit accepted;
     bit lost;
+    string note;
 
     phase = core_phase(n);
     // Shift mode leaves the flops with no defined contents, so nothing is
@@ -664,8 +700,9 @@ module usid_tb;
       CORE_RUN: begin
         for (int k = 0; k < 4; k++) begin
           if (seen[k] !== normal[k]) begin
-            fail($sformatf("pipe %0d result of header cycle %0d\n  expected %s\n  seen     %s",
-                           k, n - 16, show(normal[k]), show(seen[k])));
+            note = note_ring[k][(n - 16) & 63];
+            fail($sformatf("pipe %0d result of header cycle %0d%s\n  expected %s\n  seen     %s",
+                           k, n - 16, (note == "") ? "" : {" (", note, ")"}, show(normal[k]), show(seen[k])));
           end
           note_result(k, n, seen[k]);
         end
@@ -749,12 +786,26 @@ module usid_tb;
     core_phase_t phase;
     int delay;
     phase = core_phase(n);
-    // bubble_req means nothing in shift mode. Requests are still granted, to
-    // keep the write path busy while the chip enables are held, but nothing
-    // is taken from the queue model.
+    // bubble_req means nothing in shift mode, and nothing is taken from the
+    // queue model. In the RTL the sequencer still pops the writes queued for
+    // shift mode, and they are granted so that the second last, a member
+    // write, and the last, an action write, are each a set number of cycles
+    // past their grants as scan_en falls.
     if (scan_dirty) begin
+      if (scan_en && scan_out[SCAN_CHAINS-1:TOP_SCAN_LSB] !== '0) begin
+        top_chains_shifted = 1;
+      end
       if (scan_en && bubble_req === 1'b1 && shift_grant_due < 0) begin
-        shift_grant_due = n + $urandom_range(gnt_delay_max, gnt_delay_min);
+        shift_grant_entry = shift_entry;
+        shift_entry++;
+        if (shift_grant_entry == shift_expected - 2) begin
+          shift_grant_due = n + SHIFT_LATE_GRANT;
+        end else if (shift_grant_entry == shift_expected - 1 && shift_member_grant >= 0
+                     && n <= shift_member_grant + shift_member_cycle - shift_action_cycle) begin
+          shift_grant_due = shift_member_grant + shift_member_cycle - shift_action_cycle;
+        end else begin
+          shift_grant_due = n + $urandom_range(gnt_delay_max, gnt_delay_min);
+        end
       end
       return;
     end
@@ -776,6 +827,19 @@ module usid_tb;
     if (n - last_request < 16) begin
       fail($sformatf("bubble_req %0d cycles after the previous one", n - last_request));
     end
+    // At the full update rate a request comes exactly 16 cycles after the
+    // previous one. That holds when the previous grant came in the cycle of
+    // its request or the next, and this entry was in the queue in time for a
+    // pop 14 cycles after the previous request. Only the first miss fails,
+    // so that a run with many still reaches its rate check.
+    if (queue_model.size() > 0 && last_request >= 0 && last_grant >= last_request && last_grant <= last_request + 1
+        && queue_model[0].pushed + QUEUE_LAG <= last_request + 14 && n - last_request > 16) begin
+      spacing_misses++;
+      if (spacing_misses == 1) begin
+        fail($sformatf("bubble_req %0d cycles after the previous one, expected 16 at the full update rate (previous request in cycle %0d granted in cycle %0d, entry queued since cycle %0d)",
+                       n - last_request, last_request, last_grant, queue_model[0].pushed));
+      end
+    end
     if (queue_model.size() > 0 && last_request >= 0 && last_grant > last_request) begin
       spacing_min = (n - last_request < spacing_min) ? n - last_request : spacing_min;
     end
@@ -792,7 +856,14 @@ module usid_tb;
     if (request_cycles.size() > 8) begin
       void'(request_cycles.pop_front());
     end
-    delay = $urandom_range(gnt_delay_max, gnt_delay_min);
+    if (early_wanted) begin
+      if (last_early != n - 1) begin
+        fail("bench: no grant in the cycle before the request");
+      end
+      early_wanted = 0;
+      early_cases++;
+    end
+    delay = (grant_plan.size() > 0) ? grant_plan.pop_front() : $urandom_range(gnt_delay_max, gnt_delay_min);
     grant_due = n + delay;
   endfunction
 
@@ -801,6 +872,7 @@ module usid_tb;
     bit real_grant;
     bit shift_grant;
     bit spurious;
+    bit early;
     bit written;
     lookup_t look;
     int drops;
@@ -816,6 +888,14 @@ module usid_tb;
       last_spurious = n;
     end
 
+    // Grants in every cycle while an entry waits for its request, so that
+    // one comes in the cycle just before the bubble_req pulse
+    early = !real_grant && !spurious && !scan_dirty && early_wanted && !request_outstanding && !bubble_req
+            && queue_model.size() > 0 && !core_quiet(n);
+    if (early) begin
+      last_early = n;
+    end
+
     for (int k = 0; k < 4; k++) begin
       h[k] = next_header(k, n);
       if (real_grant || shift_grant) begin
@@ -823,13 +903,17 @@ module usid_tb;
       end
     end
 
-    // scan_en holds the macros' chip enables low, so a table write granted
-    // in shift mode is lost. Steps that grant in shift mode stop granting a
-    // while before scan_en falls, so that every such write has passed its
-    // macro.
+    // A write granted in shift mode must never reach its macro, so the model
+    // never applies it
     if (shift_grant) begin
       shift_grant_due = -1;
       shift_grants++;
+      if (shift_grant_entry == shift_expected - 2) begin
+        shift_member_grant = n;
+      end
+      if (shift_grant_entry == shift_expected - 1) begin
+        shift_action_grant = n;
+      end
     end
 
     if (real_grant) begin
@@ -861,6 +945,7 @@ module usid_tb;
 
     for (int k = 0; k < 4; k++) begin
       expect_ring[k][n & 63] = '0;
+      note_ring[k][n & 63] = (spurious || early) ? "slot of a grant with no request outstanding, which is ignored" : h[k].note;
       if (h[k].valid && !real_grant && !shift_grant) begin
         look = model.lookup(h[k].dst, h[k].key, h[k].meta);
         if (look.unknown) begin
@@ -878,7 +963,7 @@ module usid_tb;
       hdr_key[k] = h[k].key;
       hdr_meta[k] = h[k].meta;
     end
-    bubble_gnt = real_grant || shift_grant || spurious;
+    bubble_gnt = real_grant || shift_grant || spurious || early;
     if (scan_en) begin
       scan_in = {18'($urandom()), $urandom()};
     end
@@ -897,8 +982,18 @@ module usid_tb;
     scan_dirty = 0;
     scan_core_reset = 0;
     scan_ahb_reset = 0;
+    scan_rise = -1;
+    scan_fall = -1;
+    top_chains_shifted = 0;
+    shift_expected = 0;
+    shift_entry = 0;
     shift_grant_due = -1;
+    shift_grant_entry = -1;
     shift_grants = 0;
+    shift_member_grant = -1;
+    shift_action_grant = -1;
+    shift_member_cycle = MEMBER_WRITE_CYCLE;
+    shift_action_cycle = ACTION_WRITE_CYCLE;
   end
 
   // Both resets must follow shift mode before the block is checked again
@@ -1294,6 +1389,7 @@ module usid_tb;
     u.index = command[9:0];
     u.data = {data1[11:0], data0};
     u.raw = command[16];
+    u.pushed = cycle;
     last_push_cycle = cycle;
     if (core_fall_edge >= 0 && $realtime >= core_fall_time && core_rise_edge < 0) begin
       return;
@@ -1579,20 +1675,21 @@ module usid_tb;
     S_POWER_UP, S_UPDATE, S_PUSH, S_SETTLE, S_WAIT, S_QUEUE_IDLE, S_AHB, S_POST,
     S_WAIT_POSTED, S_AHB_SETTLE, S_COUNTERS, S_SET, S_CALL, S_POOL_LOCAL, S_POOL_WIDE,
     S_DELAY_NS, S_CORE_FALL, S_CORE_RISE, S_AHB_FALL, S_AHB_RISE, S_SERVED, S_SCAN, S_CATCH,
-    S_BOTH_RESETS, S_CLOCKS, S_RESET_PUSH, S_STREAM
+    S_BOTH_RESETS, S_CLOCKS, S_RESET_PUSH, S_STREAM, S_SCAN_FALL
   } step_kind_t;
 
   typedef enum int {
     SET_TRAFFIC, SET_HOLD, SET_DELAY_MIN, SET_DELAY_MAX, SET_SLOT_MASK, SET_SPURIOUS,
-    SET_FOREIGN, SET_DATA_KNOWN
+    SET_FOREIGN, SET_DATA_KNOWN, SET_GRANT_NEXT, SET_EARLY
   } setting_t;
 
   typedef enum int {
     CALL_FIND_KEYS, CALL_POOL_STANDARD, CALL_POOL_CLEAR, CALL_POOL_ERRORS, CALL_DIRECTED_NULL,
     CALL_DIRECTED_ACTIONS, CALL_DIRECTED_XCONNECT, CALL_WINDOW_OPEN, CALL_WINDOW_CLOSE,
     CALL_WINDOW_OPEN_GRANT, CALL_WINDOW_CLOSE_GRANT, CALL_WORKLOAD_FIGURES, CALL_UPDATE_FIGURES,
-    CALL_SPURIOUS_CHECK, CALL_DIRECTED_CRC, CALL_SCAN_NOTE, CALL_DIRECTED_PROBES, CALL_CATCH_CHECK,
-    CALL_DIRECTED_BOUNDS, CALL_POOL_BOUNDS, CALL_DIRECTED_READS
+    CALL_SPURIOUS_CHECK, CALL_DIRECTED_CRC, CALL_SCAN_CHECK, CALL_DIRECTED_PROBES, CALL_CATCH_CHECK,
+    CALL_DIRECTED_BOUNDS, CALL_POOL_BOUNDS, CALL_DIRECTED_READS, CALL_DIRECTED_TABLES, CALL_DIRECTED_PAIRS,
+    CALL_EARLY_CHECK
   } call_t;
 
   typedef struct {
@@ -1747,6 +1844,8 @@ module usid_tb;
       SET_SPURIOUS: spurious_wanted = value;
       SET_FOREIGN: foreign_waits = value;
       SET_DATA_KNOWN: data_known = value[0];
+      SET_GRANT_NEXT: grant_plan.push_back(value);
+      SET_EARLY: early_wanted = value[0];
       default: fail("bench: unknown setting");
     endcase
   endfunction
@@ -1763,6 +1862,7 @@ module usid_tb;
     real ahb_edge;
     real lag;
     int entry;
+    bit fall;
 
     while (steps.size() > 0) begin
       s = steps.pop_front();
@@ -1941,12 +2041,41 @@ module usid_tb;
             scan_dirty = 1;
             scan_core_reset = 0;
             scan_ahb_reset = 0;
+            scan_rise = cycle;
+            top_chains_shifted = 0;
+            shift_expected = queue_model.size() + (request_outstanding ? 1 : 0);
+            shift_entry = request_outstanding ? 1 : 0;
+            shift_grant_entry = 0;
+            shift_grants = 0;
+            shift_member_grant = -1;
+            shift_action_grant = -1;
+            shift_member_cycle = s.argument;
+            shift_action_cycle = int'(s.value);
             shift_grant_due = request_outstanding ? cycle + 1 : -1;
             request_outstanding = 0;
             grant_due = -1;
           end else begin
+            scan_fall = cycle;
             shift_grant_due = -1;
           end
+        end
+        // scan_en falls in the cycle set for the last action write, or after
+        // a fixed time where the top's chains shift and its requests are
+        // random
+        S_SCAN_FALL: begin
+          fall = 0;
+          while (!fall) begin
+            mid_cycle_core();
+            if (top_chains_shifted) begin
+              fall = cycle >= scan_rise + SHIFT_CYCLES;
+            end else begin
+              fall = shift_action_grant >= 0 && cycle >= shift_action_grant + shift_action_cycle;
+            end
+            fall |= cycle >= scan_rise + SHIFT_LIMIT;
+          end
+          scan_en = 1'b0;
+          scan_fall = cycle;
+          shift_grant_due = -1;
         end
         // Every pipe gets one header a cycle, so the pipes stay in step and
         // their events of one cycle are counted together
@@ -2288,6 +2417,7 @@ module usid_tb;
 
   function automatic void do_call(int code, int argument);
     int count;
+    real rate;
     case (call_t'(code))
       CALL_FIND_KEYS: find_big_count_keys();
       CALL_POOL_STANDARD: fill_pool();
@@ -2331,7 +2461,16 @@ module usid_tb;
             count++;
           end
         end
-        $display("FIGURE update_lookups_per_cycle %0.3f", real'(window_results) / real'(window_end - window_start));
+        rate = real'(window_results) / real'(window_end - window_start);
+        $display("FIGURE update_lookups_per_cycle %0.3f", rate);
+        $display("note: %0d updates in a window of %0d cycles", count, window_end - window_start);
+        // The window runs from one grant to another, so at one update per 16
+        // cycles it holds whole periods and the rate is exactly 3.75. One
+        // cycle more in its 500 or so would already move it by 0.0005.
+        if (rate < 3.7499 || rate > 3.7501) begin
+          fail($sformatf("lookup rate %0.4f per cycle with updates at the full rate, expected 3.75 (%0d updates in %0d cycles)",
+                         rate, count, window_end - window_start));
+        end
         if (window_results != 4 * (window_end - window_start - count)) begin
           fail($sformatf("%0d results in the update window, expected %0d",
                          window_results, 4 * (window_end - window_start - count)));
@@ -2343,7 +2482,14 @@ module usid_tb;
           fail($sformatf("%0d requests, %0d grants", requests, grants));
         end
       end
-      CALL_SCAN_NOTE: $display("note: %0d grants given in shift mode", shift_grants);
+      CALL_SCAN_CHECK: check_shift_grants();
+      CALL_DIRECTED_TABLES: directed_tables(argument);
+      CALL_DIRECTED_PAIRS: directed_pairs();
+      CALL_EARLY_CHECK: begin
+        if (early_cases != argument) begin
+          fail($sformatf("bench: %0d requests met a grant in the cycle before them, expected %0d", early_cases, argument));
+        end
+      end
       CALL_DIRECTED_PROBES: directed_probes();
       CALL_DIRECTED_BOUNDS: directed_bounds(argument);
       CALL_POOL_BOUNDS: pool_bounds(argument);
@@ -2461,11 +2607,16 @@ module usid_tb;
         plan_update(TABLE_WIDE, 10'(read_local(w, j)), 44'(READ_ACTIONS[j]));
       end
     end
-    plan_update(TABLE_RANGE, READ_RANGE, range_word(1, 0, 0, READ_USID, READ_USID + 16'h03FF));
-    plan_update(TABLE_RANGE, READ_WIDE_RANGE, range_word(1, 1, 0, READ_WIDE_USID, READ_WIDE_USID));
+    plan_read_ranges();
     plan(S_SETTLE);
     plan_call(CALL_DIRECTED_READS);
     plan(S_WAIT, 60);
+  endfunction
+
+  // Local entry i at micro-SID 0x6000 + i, wide entry j at argument j
+  function automatic void plan_read_ranges();
+    plan_update(TABLE_RANGE, READ_RANGE, range_word(1, 0, 0, READ_USID, READ_USID + 16'h03FF));
+    plan_update(TABLE_RANGE, READ_WIDE_RANGE, range_word(1, 1, 0, READ_WIDE_USID, READ_WIDE_USID));
   endfunction
 
   function automatic void directed_reads();
@@ -2577,12 +2728,13 @@ module usid_tb;
     plan(S_WAIT, crc_target_count + 40);
   endfunction
 
+  // Updates at the full rate, each granted in the cycle after its request
   function automatic void plan_updates();
     plan_set(SET_TRAFFIC, 50);
     plan_standard_tables();
     plan_set(SET_TRAFFIC, 100);
     plan_set(SET_DELAY_MIN, 1);
-    plan_set(SET_DELAY_MAX, 3);
+    plan_set(SET_DELAY_MAX, 1);
     for (int i = 0; i < 36; i++) begin
       if (i == 4) begin
         plan_call(CALL_WINDOW_OPEN_GRANT);
@@ -2601,24 +2753,68 @@ module usid_tb;
     plan_call(CALL_WINDOW_CLOSE_GRANT);
     plan(S_SETTLE);
     plan_call(CALL_UPDATE_FIGURES);
+    plan_late_grants();
     plan_set(SET_TRAFFIC, 0);
     plan_counters_settled();
   endfunction
 
+  // Late grants, each followed by a prompt one. After a late grant the next
+  // request comes four cycles later, so a grant in the cycle of that request
+  // puts the two commands only four cycles apart on the update bus. Every
+  // pair is of two different tables, and local entry 6 ends up on member 300.
+  function automatic void plan_late_grants();
+    int delays [12];
+    delays = '{15, 0, 15, 0, 13, 1, 15, 0, 20, 0, 15, 0};
+    plan(S_SETTLE);
+    foreach (delays[i]) begin
+      plan_set(SET_GRANT_NEXT, delays[i]);
+    end
+    plan_update(TABLE_MEMBER, MEMBER_D, 44'(member_value(MEMBER_D ^ 'h2A5)));
+    plan_update(TABLE_LOCAL, 3, action_word(1, 2'd1, 21'h003333));
+    plan_update(TABLE_LOCAL, 4, action_word(1, 2'd0, 21'h004444));
+    plan_update(TABLE_WIDE, 5, action_word(1, 2'd1, 21'h000555));
+    plan_update(TABLE_WIDE, 5, action_word(1, 2'd0, 21'h005A5A));
+    plan_update(TABLE_MEMBER, MEMBER_D, 44'(member_value(MEMBER_D ^ 'h0F0)));
+    plan_update(TABLE_RANGE, 0, range_word(1, 0, 0, 16'h0100, 16'h0106));
+    plan_update(TABLE_BLOCK, 1, block_word(1, BLOCK_C));
+    plan_update(TABLE_BLOCK, 1, block_word(1, BLOCK_B));
+    plan_update(TABLE_LOCAL, 6, action_word(1, 2'd2, xconnect_param(1, MEMBER_D)));
+    plan_update(TABLE_LOCAL, 5, action_word(1, 2'd2, xconnect_param(2, MEMBER_A)));
+    plan_update(TABLE_MEMBER, MEMBER_D, 44'(member_value(MEMBER_D ^ 'h333)));
+    plan(S_SETTLE);
+    plan_call(CALL_DIRECTED_PAIRS);
+    plan(S_WAIT, 60);
+  endfunction
+
+  // Micro-SIDs 0x100 to 0x107 and wide entry 5 through blocks 0 and 1, once
+  // in every pipe
+  function automatic void directed_pairs();
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        add_directed(k, make_dst(BLOCK_A, 16'(16'h0100 + i), 16'($urandom())), 16'($urandom()));
+        add_directed(k, make_dst(BLOCK_B, 16'(16'h0100 + i), 16'($urandom())), 16'($urandom()));
+      end
+      add_directed(k, make_dst(BLOCK_A, 16'hF000, 16'h0000), 16'($urandom()));
+      add_directed(k, make_dst(BLOCK_B, 16'hF000, 16'h0000), 16'($urandom()));
+    end
+  endfunction
+
   function automatic void plan_slots();
+    plan_early_grants();
     plan_set(SET_TRAFFIC, 40);
     plan_standard_tables();
 
-    // Headers on every cycle around each slot use the entry being changed
+    // Headers on every cycle around each slot use the entry being changed.
+    // The grants come 0 to 8 cycles after the request.
     plan_call(CALL_POOL_CLEAR);
     plan_pool(0, BLOCK_A, 16'h0100);
     plan_pool(0, BLOCK_A, 16'h0103);
     plan_pool(0, BLOCK_B, 16'h0102);
     plan_pool(0, BLOCK_B, 16'h0107);
     plan_set(SET_TRAFFIC, 100);
-    for (int i = 0; i < 8; i++) begin
-      plan_set(SET_DELAY_MIN, 1 + i);
-      plan_set(SET_DELAY_MAX, 1 + i);
+    for (int i = 0; i < 9; i++) begin
+      plan_set(SET_DELAY_MIN, i);
+      plan_set(SET_DELAY_MAX, i);
       plan_update(TABLE_RANGE, 0, range_word(1, 0, (i % 2) ? 16 : 0, 16'h0100, 16'h0107));
       plan_update(TABLE_BLOCK, 1, block_word(i % 2, BLOCK_B));
       plan_update(TABLE_BLOCK, 0, block_word(1, (i % 2) ? BLOCK_D : BLOCK_A));
@@ -2660,6 +2856,39 @@ module usid_tb;
     plan_call(CALL_SPURIOUS_CHECK);
     plan_set(SET_TRAFFIC, 0);
     plan_counters_settled();
+  endfunction
+
+  // A grant in the cycle just before the bubble_req pulse must be ignored,
+  // and the headers of its slot looked up, while the grant in the cycle
+  // after the pulse answers it. No range is valid, so those headers miss,
+  // and the update enables range 0 for the headers behind its slot. The
+  // answer slot is idle the first time and holds valid headers the second.
+  function automatic void plan_early_grants();
+    plan_update(TABLE_BLOCK, 0, block_word(1, BLOCK_A));
+    plan_update(TABLE_BLOCK, 1, block_word(1, BLOCK_B));
+    for (int i = 0; i < 8; i++) begin
+      plan_update(TABLE_LOCAL, 10'(i), action_word(1, 2'(i % 2), 21'(16'h0E00 + i)));
+    end
+    plan(S_SETTLE);
+    plan_call(CALL_POOL_CLEAR);
+    for (int i = 0; i < 8; i++) begin
+      plan_pool(0, (i % 2) ? BLOCK_A : BLOCK_B, 16'(16'h0100 + i));
+    end
+    plan_set(SET_TRAFFIC, 100);
+    plan_set(SET_DELAY_MIN, 1);
+    plan_set(SET_DELAY_MAX, 1);
+    for (int turn = 0; turn < 2; turn++) begin
+      plan_set(SET_SLOT_MASK, turn ? 4'b1111 : 4'b0000);
+      plan_set(SET_EARLY, 1);
+      plan_update(TABLE_RANGE, 0, range_word(1, 0, 0, 16'h0100, 16'h0107));
+      plan(S_SETTLE);
+      plan_counters_settled();
+      plan_set(SET_SLOT_MASK, 0);
+      plan_update(TABLE_RANGE, 0, range_word(0, 0, 0, 16'h0100, 16'h0107));
+      plan(S_SETTLE);
+    end
+    plan_call(CALL_EARLY_CHECK, 2);
+    plan_set(SET_DELAY_MAX, 3);
   endfunction
 
   // Member 401 has one flipped bit, 402 two and 403 its parity bit. Local 49
@@ -2936,21 +3165,97 @@ module usid_tb;
     plan(S_WAIT, 60);
   endfunction
 
-  // Shift mode in mid-traffic, with new words queued for the member probes
-  // in all four quarters and a new action word. In the RTL the sequencer
-  // pops them while scan_en is high and the parser grants them, so all five
-  // reach their macros with the chip enables held low. Both resets follow,
-  // and the probes must still return the old words.
-  function automatic void plan_scan_shift();
-    int member;
-    int shift_cycles;
-    plan_member_probes();
-    plan_set(SET_HOLD, 1);
-    for (int q = 0; q < 4; q++) begin
-      member = PROBE_MEMBERS[(q % 2) ? 7 - q : q];
-      plan_update(TABLE_MEMBER, 10'(member), 44'(member_value(member ^ 'h155)));
+  // Words of the shift step. Local entry i is a cross-connect of count 1 to
+  // member i, so one pass over the local table reads every member as well.
+  localparam int TABLE_READ_CYCLES = 1536;
+
+  function automatic logic [43:0] table_word(logic [2:0] table_code, int index);
+    case (table_code)
+      TABLE_LOCAL: return action_word(1, 2'd2, xconnect_param(1, index));
+      TABLE_WIDE: return action_word(1, 2'(index % 2), 21'(16'hB000 + index));
+      default: return 44'(member_value(index));
+    endcase
+  endfunction
+
+  // Every local, wide and member word once in every pipe and lane. Each pipe
+  // starts a quarter further along the tables.
+  function automatic void directed_tables(bit after_shift);
+    header_t h;
+    int index;
+    h.valid = 1'b1;
+    h.note = after_shift ? "word written before shift mode, which the macros keep through it and both resets" : "";
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 1024; i++) begin
+        index = (i + 256 * k) % 1024;
+        h.dst = make_dst((i % 2) ? BLOCK_A : BLOCK_B, READ_USID + 16'(index), 16'($urandom()));
+        h.key = random_key();
+        h.meta = 16'($urandom());
+        directed[k].push_back(h);
+      end
+      for (int i = 0; i < 512; i++) begin
+        index = (i + 128 * k) % 512;
+        h.dst = make_dst((i % 2) ? BLOCK_B : BLOCK_A, READ_WIDE_USID, {7'($urandom()), 9'(index)});
+        h.key = random_key();
+        h.meta = 16'($urandom());
+        directed[k].push_back(h);
+      end
     end
-    plan_update(TABLE_LOCAL, 10'(PROBE_LOCAL + 2), action_word(1, 2'd1, 21'h00CAFE));
+  endfunction
+
+  // Writes queued for shift mode, none with a word that its entry holds.
+  // The last two are a member write and an action write, which are in S11
+  // and S5 as scan_en falls.
+  function automatic void plan_shift_writes();
+    plan_update(TABLE_MEMBER, 10'h0A7, 44'(member_value('h0A7 ^ 'h155)));
+    plan_update(TABLE_WIDE, 10'h1C3, action_word(1, 2'd0, 21'h005A5A));
+    plan_update(TABLE_MEMBER, 10'h16D, 44'(member_value('h16D ^ 'h155)));
+    plan_update(TABLE_LOCAL, 10'h15E, action_word(1, 2'd1, 21'h00D00D));
+    plan_update(TABLE_MEMBER, 10'h2B4, 44'(member_value('h2B4 ^ 'h155)));
+    plan_update(TABLE_MEMBER, 10'h3C9, 44'(member_value('h3C9 ^ 'h155)));
+    plan_update(TABLE_LOCAL, 10'h2F1, action_word(1, 2'd1, 21'h00CAFE));
+  endfunction
+
+  // Shift mode in mid-traffic, twice. Every word of every table is written
+  // and read back first. In the RTL the sequencer pops the queued writes
+  // while scan_en is high and the parser grants each one, the last two so
+  // that they are on their way to the macros as scan_en falls. Both resets
+  // follow, and every word must read back as before.
+  function automatic void plan_scan_shift();
+    for (int i = 0; i < 1024; i++) begin
+      plan_update(TABLE_MEMBER, 10'(i), table_word(TABLE_MEMBER, i));
+    end
+    for (int i = 0; i < 512; i++) begin
+      plan_update(TABLE_WIDE, 10'(i), table_word(TABLE_WIDE, i));
+    end
+    for (int i = 0; i < 1024; i++) begin
+      plan_update(TABLE_LOCAL, 10'(i), table_word(TABLE_LOCAL, i));
+    end
+    plan_read_ranges();
+    plan(S_SETTLE);
+    plan_call(CALL_DIRECTED_TABLES, 0);
+    plan(S_WAIT, TABLE_READ_CYCLES + 40);
+
+    // The member write in S11 and the action write in S5
+    plan_set(SET_HOLD, 1);
+    plan_shift_writes();
+    plan_shift_mode(MEMBER_WRITE_CYCLE, ACTION_WRITE_CYCLE, 1);
+
+    // Both still on the update lines, three and one stages short of their
+    // access registers, so the chip enables must stay held for some edges
+    plan_set(SET_HOLD, 1);
+    plan_update(TABLE_WIDE, 10'h0F0, action_word(1, 2'd1, 21'h00BEAD));
+    plan_update(TABLE_MEMBER, 10'h1E2, 44'(member_value('h1E2 ^ 'h2AA)));
+    plan_update(TABLE_LOCAL, 10'h0B9, action_word(1, 2'd0, 21'h00FADE));
+    plan_shift_mode(MEMBER_WRITE_CYCLE - 3, ACTION_WRITE_CYCLE - 1, 0);
+    plan_member_probes();
+  endfunction
+
+  // The writes wait behind a held grant. As scan_en falls the last member
+  // write is member_cycle and the last action write action_cycle cycles past
+  // its grant.
+  function automatic void plan_shift_mode(int member_cycle, int action_cycle, bit by_hand);
+    step_t s;
+    int shift_cycles;
     plan(S_WAIT, 30);
     plan(S_AHB_SETTLE);
 
@@ -2958,36 +3263,58 @@ module usid_tb;
     // rises until twelve cycles after it falls
     plan(S_CLOCKS, SHIFT_PERIOD_PS);
     plan(S_WAIT, 12);
-    plan(S_SCAN, 1);
+    s = blank(S_SCAN);
+    s.number = 1;
+    s.argument = member_cycle;
+    s.value = 32'(action_cycle);
+    steps.push_back(s);
 
     // +scan_en_cycles=N drops scan_en after N cycles with no grant given,
     // which is how the scan_en hold check is shown to fail
-    if ($value$plusargs("scan_en_cycles=%d", shift_cycles)) begin
+    if (by_hand && $value$plusargs("scan_en_cycles=%d", shift_cycles)) begin
       plan(S_WAIT, shift_cycles);
+      plan(S_SCAN, 0);
     end else begin
       plan_set(SET_HOLD, 0);
-      plan(S_WAIT, 100);
-
-      // Grants stop 30 cycles ahead of the fall of scan_en, so that the
-      // last write granted has passed its macro while the chip enable is
-      // still held
-      plan_set(SET_HOLD, 1);
-      plan(S_WAIT, 30);
+      plan(S_SCAN_FALL);
     end
-    plan(S_SCAN, 0);
     plan_set(SET_HOLD, 0);
     plan(S_WAIT, 12);
     plan(S_CLOCKS, 0);
     plan(S_WAIT, 3);
     plan(S_BOTH_RESETS);
+    plan_call(CALL_SCAN_CHECK);
     plan_blocks();
-    plan_ranges();
-    plan_probe_range();
+    plan_read_ranges();
     plan(S_SETTLE);
-    plan_probe_pool();
-    plan_set(SET_TRAFFIC, 100);
-    plan(S_WAIT, 120);
-    plan_call(CALL_SCAN_NOTE);
+    plan_call(CALL_DIRECTED_TABLES, 1);
+    plan(S_WAIT, TABLE_READ_CYCLES + 40);
+  endfunction
+
+  // In the RTL every write queued for shift mode is granted in it, and the
+  // last two are where the step placed them as scan_en falls. Where the
+  // top's chains shift, bubble_req is random in shift mode and only a grant
+  // is required.
+  function automatic void check_shift_grants();
+    if (top_chains_shifted) begin
+      $display("note: the top's scan chains shifted, %0d grants given in shift mode", shift_grants);
+      if (shift_grants == 0) begin
+        fail("no grant given in shift mode");
+      end
+      return;
+    end
+    if (shift_grants != shift_expected) begin
+      fail($sformatf("%0d of the %0d writes queued for shift mode were granted in it", shift_grants, shift_expected));
+      return;
+    end
+    $display("note: %0d writes granted in shift mode, the last %0d cycles after the one before, scan_en fell %0d cycles after it",
+             shift_grants, shift_action_grant - shift_member_grant, scan_fall - shift_action_grant);
+    if (shift_action_grant - shift_member_grant != shift_member_cycle - shift_action_cycle
+        || scan_fall != shift_action_grant + shift_action_cycle) begin
+      fail($sformatf("the last action write was granted %0d cycles after the member write and scan_en fell %0d cycles after it, expected %0d and %0d, so that the two are at cycles %0d and %0d after their grants as scan_en falls",
+                     shift_action_grant - shift_member_grant, scan_fall - shift_action_grant,
+                     shift_member_cycle - shift_action_cycle, shift_action_cycle, shift_member_cycle, shift_action_cycle));
+    end
   endfunction
 
   // Every range index, alone and nested, and every block index
@@ -3663,6 +3990,9 @@ module usid_tb;
              kind_count[0], kind_count[1], kind_count[2], kind_count[3], kind_count[4]);
     $display("core-domain accesses served after %0d to %0d wait states; requests at least %0d cycles apart",
              wait_min, wait_max, spacing_min);
+    if (spacing_misses > 0) begin
+      $display("note: %0d requests came later than 16 cycles after the previous one at the full update rate", spacing_misses);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
