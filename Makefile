@@ -127,6 +127,7 @@ TARGET_DAMAGES := \
     top_pipe_orient:usid_top:partitions \
     top_scan_domain:usid_top:scan_domains \
     top_reset_in_chain:usid_top:scan_reset_sync \
+    pipe_hold_in_chain:usid_pipe:scan_macro_hold \
     top_sync_end:usid_top:scan_sync_ends
 
 .PHONY: check-targets check-targets-selftest

@@ -220,6 +220,36 @@ switch $damage {
     relink $after [dict get $nets QN]
     [$stage findITerm SI] connect $link
   }
+  pipe_hold_in_chain {
+    # The macro hold flop becomes a scan flop and joins chain 3
+    set hold ""
+    foreach candidate [$block getInsts] {
+      if {[string match {u_macro_hold.hold*} [$candidate getName]]} {
+        set hold $candidate
+      }
+    }
+    if {$hold eq ""} {
+      error "no macro hold flop in $level"
+    }
+    set scan [$db findMaster SDFHx1_ASAP7_75t_R]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$hold findITerm $pin] getNet]
+    }
+    set name [$hold getName]
+    lassign [$hold getLocation] x y
+    odb::dbInst_destroy $hold
+    set hold [odb::dbInst_create $block $scan $name]
+    $hold setLocation $x $y
+    $hold setPlacementStatus PLACED
+    dict for {pin net} $nets {
+      [$hold findITerm $pin] connect $net
+    }
+    set after [lindex [chain 3] 20]
+    set link [[$after findITerm SI] getNet]
+    relink $after [dict get $nets QN]
+    [$hold findITerm SI] connect $link
+  }
   top_sync_end {
     # A chain is cut after a synchronizer's first stage, which then drives its scan_out
     set cut ""
