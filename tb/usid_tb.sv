@@ -381,6 +381,11 @@ module usid_tb;
   int      shift_action_grant;
   int      shift_member_cycle;
   int      shift_action_cycle;
+  int      scan_lost;
+  int      lost_expected;
+  int      lost_grants;
+  int      lost_member_grant;
+  int      lost_action_grant;
   int      catch_offset;
   bit      catch_grant;
   int      caught_grants;
@@ -865,6 +870,13 @@ module usid_tb;
     end
     delay = (grant_plan.size() > 0) ? grant_plan.pop_front() : $urandom_range(gnt_delay_max, gnt_delay_min);
     grant_due = n + delay;
+    // Action write ahead of the rise of scan_en
+    if (scan_lost == 1 && lost_member_grant >= 0) begin
+      grant_due = lost_member_grant + MEMBER_WRITE_CYCLE - ACTION_WRITE_CYCLE;
+      if (grant_due < n) begin
+        grant_due = n;
+      end
+    end
   endfunction
 
   function automatic void drive_inputs(int n);
@@ -924,7 +936,26 @@ module usid_tb;
         catch_grant = 0;
         caught_grants++;
       end else begin
-        written = model.apply_update(request_entry.table_code, request_entry.index, request_entry.data, request_entry.raw);
+        // A write that is still on its way to the macro when scan_en rises
+        // is lost, because the chip enables are held from the first shift
+        // edge. It is counted all the same, since it got its slot in
+        // function mode. The parser then holds the next grant until shift
+        // mode has begun.
+        if (scan_lost > 0) begin
+          written = 1;
+          scan_lost--;
+          lost_grants++;
+          if (request_entry.table_code == TABLE_MEMBER) begin
+            lost_member_grant = n;
+          end else begin
+            lost_action_grant = n;
+          end
+          if (scan_lost == 0) begin
+            gnt_hold = 1;
+          end
+        end else begin
+          written = model.apply_update(request_entry.table_code, request_entry.index, request_entry.data, request_entry.raw);
+        end
         model.add_event(CNT_UPDATES, n + 1, n + 20, written ? 1 : 0, 1);
         drops = 0;
         for (int k = 0; k < 4; k++) begin
@@ -994,6 +1025,11 @@ module usid_tb;
     shift_action_grant = -1;
     shift_member_cycle = MEMBER_WRITE_CYCLE;
     shift_action_cycle = ACTION_WRITE_CYCLE;
+    scan_lost = 0;
+    lost_expected = 0;
+    lost_grants = 0;
+    lost_member_grant = -1;
+    lost_action_grant = -1;
   end
 
   // Both resets must follow shift mode before the block is checked again
@@ -1862,6 +1898,7 @@ module usid_tb;
     real ahb_edge;
     real lag;
     int entry;
+    int limit;
     bit fall;
 
     while (steps.size() > 0) begin
@@ -2034,8 +2071,30 @@ module usid_tb;
           end
           answer_check(s, resp, '0);
         end
+        // With s.raw set, the parser first grants the member write and the
+        // action write at the head of the queue, six cycles apart, and
+        // scan_en rises in the cycle in which they are in S11 and S5
         S_SCAN: begin
-          mid_cycle_core();
+          if (s.number == 1 && s.raw) begin
+            while (!request_outstanding) begin
+              @(negedge clk_core);
+            end
+            mid_cycle_core();
+            limit = cycle + SHIFT_LIMIT;
+            scan_lost = 2;
+            lost_grants = 0;
+            lost_member_grant = -1;
+            lost_action_grant = -1;
+            gnt_hold = 0;
+            do begin
+              mid_cycle_core();
+            end while ((scan_lost > 0 || cycle < lost_action_grant + ACTION_WRITE_CYCLE) && cycle < limit);
+            lost_expected = 2;
+            scan_lost = 0;
+          end else begin
+            mid_cycle_core();
+            lost_expected = 0;
+          end
           scan_en = 1'(s.number);
           if (scan_en) begin
             scan_dirty = 1;
@@ -3238,22 +3297,27 @@ module usid_tb;
     // The member write in S11 and the action write in S5
     plan_set(SET_HOLD, 1);
     plan_shift_writes();
-    plan_shift_mode(MEMBER_WRITE_CYCLE, ACTION_WRITE_CYCLE, 1);
+    plan_shift_mode(MEMBER_WRITE_CYCLE, ACTION_WRITE_CYCLE, 1, 0);
 
     // Both still on the update lines, three and one stages short of their
-    // access registers, so the chip enables must stay held for some edges
+    // access registers, so the chip enables must stay held for some edges.
+    // Ahead of them a member write and an action write to the fourth
+    // macros are granted before scan_en rises and are in S11 and S5 as it
+    // does, so scan_en alone must keep them out at the first shift edge.
     plan_set(SET_HOLD, 1);
+    plan_update(TABLE_MEMBER, 10'h3A6, 44'(member_value('h3A6 ^ 'h2AA)));
+    plan_update(TABLE_LOCAL, 10'h35C, action_word(1, 2'd0, 21'h00C0DE));
     plan_update(TABLE_WIDE, 10'h0F0, action_word(1, 2'd1, 21'h00BEAD));
     plan_update(TABLE_MEMBER, 10'h1E2, 44'(member_value('h1E2 ^ 'h2AA)));
     plan_update(TABLE_LOCAL, 10'h0B9, action_word(1, 2'd0, 21'h00FADE));
-    plan_shift_mode(MEMBER_WRITE_CYCLE - 3, ACTION_WRITE_CYCLE - 1, 0);
+    plan_shift_mode(MEMBER_WRITE_CYCLE - 3, ACTION_WRITE_CYCLE - 1, 0, 1);
     plan_member_probes();
   endfunction
 
   // The writes wait behind a held grant. As scan_en falls the last member
   // write is member_cycle and the last action write action_cycle cycles past
   // its grant.
-  function automatic void plan_shift_mode(int member_cycle, int action_cycle, bit by_hand);
+  function automatic void plan_shift_mode(int member_cycle, int action_cycle, bit by_hand, bit writes_ahead);
     step_t s;
     int shift_cycles;
     plan(S_WAIT, 30);
@@ -3267,6 +3331,7 @@ module usid_tb;
     s.number = 1;
     s.argument = member_cycle;
     s.value = 32'(action_cycle);
+    s.raw = writes_ahead;
     steps.push_back(s);
 
     // +scan_en_cycles=N drops scan_en after N cycles with no grant given,
@@ -3296,6 +3361,17 @@ module usid_tb;
   // top's chains shift, bubble_req is random in shift mode and only a grant
   // is required.
   function automatic void check_shift_grants();
+    if (lost_expected > 0) begin
+      $display("note: %0d writes granted before scan_en rose, the member write %0d and the action write %0d cycles before it",
+               lost_grants, scan_rise - lost_member_grant, scan_rise - lost_action_grant);
+      if (lost_grants != lost_expected || lost_member_grant < 0 || lost_action_grant < 0
+          || scan_rise != lost_member_grant + MEMBER_WRITE_CYCLE || scan_rise != lost_action_grant + ACTION_WRITE_CYCLE) begin
+        fail($sformatf("%0d of the %0d writes planned ahead of shift mode were granted before scan_en rose, the member write %0d and the action write %0d cycles before it, expected %0d and %0d, so that the two are in S11 and S5 as scan_en rises",
+                       lost_grants, lost_expected, scan_rise - lost_member_grant, scan_rise - lost_action_grant,
+                       MEMBER_WRITE_CYCLE, ACTION_WRITE_CYCLE));
+      end
+      lost_expected = 0;
+    end
     if (top_chains_shifted) begin
       $display("note: the top's scan chains shifted, %0d grants given in shift mode", shift_grants);
       if (shift_grants == 0) begin
