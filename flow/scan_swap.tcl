@@ -1,4 +1,4 @@
-# Every flop but the reset synchronizers' becomes its scan twin
+# Every flop but the reset synchronizers' and the macro hold's becomes its scan twin
 
 source flow/common.tcl
 read_stage pdn
