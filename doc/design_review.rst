@@ -56,9 +56,10 @@ stays open until that test or run exists and passes.
        so one update costs four header slots (3.0 lookups per cycle).
      - medium
      - ``bubble_req`` is a one-cycle pulse, one grant per request, at most
-       one outstanding, and a grant with none outstanding is ignored.
-     - bench runs ``updates`` (3.80 lookups per cycle with updates at the
-       full rate) and ``slots``
+       one outstanding, and a grant before the pulse or with none
+       outstanding is ignored.
+     - bench runs ``updates`` (3.75 lookups per cycle with updates at the
+       full rate, run 043) and ``slots``
    * - R6
      - Counting the full launch clock latency, the result path through the
        ECMP feedthrough needs about 460 ps against 422 ps.

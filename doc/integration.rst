@@ -215,13 +215,13 @@ than the partitions' branches and trees do. Partition-edge paths timed
 from the views now agree with flat timing to within the views' 0.2 ps, and
 every such path was also timed flat and passes.
 
-In release 1.3 the partitions balance their port registers on the global
-routes before repair (Partition floorplans, section Routing; run 039), so
-a pipe's port registers span 12.3 ps at SS, from 5.1 ps before their mean
-to 7.2 ps after it (first layout of 1.3: 21.3 ps). Flat timing of release
-1.3 (run 040):
+The partitions balance their port registers on the global routes before
+repair (Partition floorplans, section Routing; run 039). In release 1.4
+the port registers of ``u_pipe0`` span 10.6 ps at SS, from 5.9 ps before
+their mean to 4.7 ps after it. Flat timing of release 1.4 (runs 042 and
+043):
 
-.. list-table:: Port register arrival against the block's mean, flat timing, release 1.3, ps
+.. list-table:: Port register arrival against the block's mean, flat timing, release 1.4, ps
    :header-rows: 1
 
    * - Level
@@ -229,23 +229,23 @@ to 7.2 ps after it (first layout of 1.3: 21.3 ps). Flat timing of release
      - SS, widest register
      - FF, mean
      - FF, widest register
-   * - ``usid_top`` (7 port registers)
-     - +8.8
-     - 10.9
-     - -1.4
-     - 2.6
-   * - ``u_pipe0`` to ``u_pipe3`` (826 each)
-     - -0.5 to +2.6
+   * - ``usid_top`` (8 port registers)
+     - +8.5
      - 9.8
-     - -0.8 to +1.5
-     - 8.0
-   * - ``u_ecmp`` (1,016)
-     - -2.6
-     - 9.9
-     - -1.9
-     - 7.7
+     - +1.0
+     - 2.4
+   * - ``u_pipe0`` to ``u_pipe3`` (828 each)
+     - +0.6 to +1.7
+     - 6.4
+     - -0.7 to +1.4
+     - 5.1
+   * - ``u_ecmp`` (1,018)
+     - -3.5
+     - 9.6
+     - -1.0
+     - 6.7
 
-The block's mean is 375.0 ps at SS and 225.4 ps at FF. The top's mean is
+The block's mean is 367.6 ps at SS and 219.3 ps at FF. The top's mean is
 the nearest to its limit of 10 ps, for the reason above.
 
 .. list-table:: Clock arrival at the block's registers, ps
@@ -350,9 +350,10 @@ pulse is ignored. At most one request is outstanding. Requests are at
 least 16 cycles apart, counted from one pulse to the next, and each comes
 at least four cycles after the grant before it. ``bubble_req`` is low
 during a core reset, and the reset forgets an outstanding request.
-Updates cost at most one slot
-in 16. The testbench measured 4.0 lookups per cycle, and 3.80
-with updates at the full rate (run 030).
+Updates cost at most one slot in 16, and exactly one in 16 when the queue
+never empties and each grant comes at most 12 cycles after its request.
+The testbench measured 4.0 lookups per cycle, and 3.75 with updates at
+the full rate and every grant in the cycle after its request (run 043).
 
 A header sampled with ``hdrk_valid`` high at the edge that ends cycle t
 gives its result on ``resk_*`` in cycle t + 16, with ``resk_valid`` high,
@@ -639,9 +640,9 @@ location after placement.
      - ``clk_ahb``
      - 284 and 284
 
-The flop counts are those of release 1.3, spare flops included (section
+The flop counts are those of release 1.4, spare flops included (section
 Spare cells), from the scan shift simulation of the routed block (run
-038). In shift mode both clocks run at 100 MHz, so loading the longest
+043). In shift mode both clocks run at 100 MHz, so loading the longest
 chain takes 561 cycles, or 5.61 us. Every ASAP7 scan flop has only a QN
 output, so each chain inverts at every stage, and a chain's ``scan_out`` can
 carry its data inverted. The chain lists that the layout writes for each
@@ -673,8 +674,8 @@ alone. Each group has thirteen cells in RVT, named ``spare_g<group>_<index>``:
 index 0 a TIELOx1, 1 to 10 INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1,
 OAI21x1, XOR2x1, XNOR2x1, AND2x2 and OR2x2, and 11 and 12 two SDFHx1. The
 tie cell drives every gate input and both flops' D pins, and the gates'
-outputs are open. The figures are from the routed levels of release 1.3
-(run 038).
+outputs are open. The figures are from the routed levels of release 1.4
+(runs 042 and 043).
 
 .. list-table::
    :header-rows: 1
@@ -688,20 +689,20 @@ outputs are open. The figures are from the routed levels of release 1.3
    * - ``usid_pipe`` (each of four)
      - 20
      - 260 (200, 40, 20)
-     - 1.56% of 16,660, 1.17% of 3,115 um2
-     - 19.8 um, 20.8 um
+     - 1.54% of 16,836, 1.16% of 3,144 um2
+     - 21.1 um, 21.3 um
      - 40 on ``clk_core``
    * - ``usid_ecmp``
      - 25
      - 325 (250, 50, 25)
-     - 1.75% of 18,544, 1.59% of 2,871 um2
-     - 19.9 um, 21.1 um
+     - 1.72% of 18,945, 1.59% of 2,871 um2
+     - 20.0 um, 21.1 um
      - 50 on ``clk_core``
    * - ``usid_top``
      - 7
      - 91 (70, 14, 7)
-     - 1.14% of 7,999, 1.31% of 975 um2
-     - 16.8 um, 18.5 um
+     - 1.25% of 7,291, 1.37% of 932 um2
+     - 17.2 um, 19.0 um
      - 9 on ``clk_core``, 5 on ``clk_ahb``
 
 Every register of a level has a group within 25 um (Manhattan, at cell
@@ -736,7 +737,7 @@ A metal-only fix uses them so:
 3. Reroute only the touched nets on the frozen base layers, and keep the
    unused spares on their tie cell.
 
-The target check of release 1.3 shows for every level that the spares are
+The target check of release 1.4 shows for every level that the spares are
 as planned: share, area, group contents, reach for logic and for a flop
 of each clock, every spare input on its tie cell, no gate output loaded,
 every spare flop in a chain with its output on the next scan input alone,
@@ -761,38 +762,41 @@ What was checked
 Checked:
 
 - Whole sign-off of each level with the release bars, all passing in run
-  041 (release 1.3), the top on the partitions' routed views and GDS.
-  Setup slack at SS is +11.2 ps in the pipe, +14.4 ps in the ECMP
-  partition and +23.9 ps at the top. Hold slack at FF is +7.1, +8.1 and
-  +5.6 ps. The router left no marker at any level, and DRC and LVS
+  043 (release 1.4), the top on the partitions' routed views and GDS.
+  Setup slack at SS is +14.5 ps in the pipe, +16.8 ps in the ECMP
+  partition and +44.6 ps at the top. Hold slack at FF is +8.4, +9.4 and
+  +10.2 ps. The router left no marker at any level, and DRC and LVS
   pass within the limits below.
 - Flat timing of the whole block at SS and FF in both modes, on the
-  signed-off netlists and their parasitics (run 041). Setup and hold pass
+  signed-off netlists and their parasitics (run 043). Setup and hold pass
   on every path, every crossing of a partition edge included: the worst
-  setup is +27.4 ps at SS and the worst hold +5.6 ps at FF. The port
+  setup is +33.5 ps at SS and the worst hold +6.7 ps at FF. The port
   register balance passes at both corners: at SS the top's port
-  registers sit 8.8 ps after the block's mean (limit 10) and the widest
-  port register is 10.9 ps from it (limit 12).
-- The hand-off of release 1.3 (run 041, 60 files) and its standalone
+  registers sit 8.5 ps after the block's mean (limit 10) and the widest
+  port register is 9.8 ps from it (limit 12).
+- The hand-off of release 1.4 (run 043, 60 files) and its standalone
   timing in the router's timer: ten of twelve cases agree with sign-off
-  within 2 ps; the top's shift-mode setup at SS and FF reads 6.6 and 3.0
+  within 2 ps; the top's shift-mode setup at SS and FF reads 6.4 and 2.9
   ps under sign-off's, a miss of that timer's same-net switching model
-  (run 041's record).
+  (run 043's record).
 - The clock comparison of every partition's port registers alone, on the
-  views and flat at SS, TT and FF (run 041).
+  views and flat at SS, TT and FF (run 043).
 - The spare cells of every routed level, by the target check on the
-  layout's databases, and its self-test on damaged copies (run 041).
+  layout's databases, and its self-test on damaged copies (run 043).
 - Static drop at every level, against 0.5% in the partitions and 1.5% in
-  the top's grid (run 041).
+  the top's grid (run 043).
 - Function, by the self-checking testbench against the reference model,
   with ten runs including ``saturate``, at every level's sign-off (run
-  041), with the gate-level simulation of each level's netlist.
+  043), with the gate-level simulation of each level's netlist. The runs
+  check requests every 16 cycles at the full update rate, grants before
+  a request ignored, and every table word after shift mode with writes
+  in front of the macros as ``scan_en`` falls.
 - Equivalence of each level's netlist with its RTL, with ``scan_en`` at 0
-  (run 041).
-- The clock domain crossings at the top, by structure (run 041).
+  (run 043).
+- The clock domain crossings at the top, by structure (run 043).
 - The scan shift simulation through all 50 chains of the routed block,
   spare flops included, and the four-state reset check on the RTL and on
-  the routed block (run 041).
+  the routed block (run 043).
 - The ECO of release 1.2 on release 1.1's routed top (runs 035 and 036).
 
 Not checked:

@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of every level with three repairs to the RTL
+of release 1.3, signed off by run 043, one ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit e4b55d2. The
+flow, floorplans, budgets, pin orders and clock structure are release
+1.3's. Every level signs off with the release bars, flat timing passes in
+both modes at SS and FF with its port register balance, and the hand-off
+is gathered from that run's build.
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+* Updates run at one entry per 16 cycles. The sequencer counts its gap
+  from the request, so with every grant in the cycle after its request
+  the next request comes 16 cycles after the last, and the lookup rate
+  with updates at the full rate is 3.75 per cycle (1.3: a request every
+  19 cycles, 3.79 per cycle). A request comes at least four cycles after
+  the grant before it, so commands reach the partitions at least four
+  cycles apart after any grant delay.
+* A grant in the cycle before the ``bubble_req`` pulse is ignored, and the
+  headers in its slot are looked up. A grant in the pulse cycle or later
+  answers the request, as before.
+* Each partition holds its macros' chip enables low from shift mode until
+  the core reset after it has been released at the partition
+  (``usid_macro_hold``, four flops outside the scan chains). In 1.3 the
+  access registers, the update line and the reset registers, arbitrary
+  after shifting, could write any macro in the edges after ``scan_en``
+  fell. The chains keep their lengths.
+* The testbench checks a request every 16 cycles wherever the full rate
+  applies and a rate of exactly 3.75, grants before a request, and the
+  shift step with writes in front of the macros as ``scan_en`` rises and
+  falls, and reads every table word of every pipe and lane after both
+  resets. Each of these fails on release 1.3's RTL (runs 042 and 043).
+* The layout flow places again when its incremental placement stalls
+  above its target, and lets the ECMP partition's global route use every
+  M6 track, since over its macros M6 carries the east-west wires and
+  has no pins.
+* The ECMP partition's clock slew at TT is 34.5 ps (1.3: 51.1 ps against
+  60).
+* Sign-off's setup at SS is +14.5 ps in the pipe (1.3: +11.2 ps), +16.8
+  ps in the ECMP partition (+14.4 ps) and +44.6 ps at the top (+23.9 ps);
+  hold at FF is +8.4, +9.4 and +10.2 ps (+7.1, +8.1 and +5.6 ps). Flat
+  timing gives +33.5 ps of setup at SS and +6.7 ps of hold at FF (+27.4
+  and +5.6 ps). Run 042's record compares every level with release 1.3.
+* The specification, the interface specification and the integration
+  notes give the core reset's 15 edges and sixteen rules that
+  verification needs.
+* Release 1.2's ECO scripts (flow/eco) stay in the tree, outside the build
+  and CI. They run in ``make signoff`` at commit c4447f8.
+
+Known limits of 1.4
+~~~~~~~~~~~~~~~~~~~
+
+* Flat timing's port register balance passes with little room: the top's
+  port registers sit 8.5 ps after the block's mean at SS against 10 ps
+  (widest 9.8 ps against 12), for the reason given for 1.3.
+* Updates cost exactly one slot in 16 only while every grant comes at
+  most 12 cycles after its request. A later grant stretches the spacing
+  to four cycles after it.
+* The macros are usable after shift mode only once a core reset has
+  followed it (the specification, section Scan). Where the top's own
+  chains are stitched, the shift step cannot place writes in front of
+  the macros as ``scan_en`` falls and asks for one grant in shift mode.
+* Three mutants of the macro hold in the ECMP partition's first draw
+  survive (``rst_low`` and ``rst_pin_n`` inverted). They differ from the
+  design only when the partition's reset pin is low for a single sample,
+  which a reset of the specified length never gives, or when the top's
+  driver register is arbitrary after shifting, which the RTL never shows.
+  The partitions' and the top's second draws were not rerun.
+* The hand-off's standalone timing (``make handoff-check``, run 043)
+  misses two of its twelve cases, the top's shift-mode setup at SS and FF
+  on the crossing from ``u_ahb_slave.core_select`` into
+  ``u_core_access.value``: the router's timer reads 6.4 and 2.9 ps less
+  than sign-off, against 2 ps allowed. It is the pair of releases 1.1 to
+  1.3, the timer's same-net switching model (tools/README.rst), and the
+  check keeps the timer's default.
+* One mutant of the pipe's first draw survives (``rst_q`` stuck at 1 in
+  the result gate's enable); it was not analysed.
+* No run drives ``CNT_PROTOCOL`` or ``CNT_UPDATES`` past 65,536.
+* The spare cells are as planned by the target check, but no fix has yet
+  been made with them. The port registers' rows are kept clear by the
+  layout script and are not checked again.
+* A sign-off run of the top counts each partition's power from the
+  partition's own run, as in 1.3.
+* The limits of release 1.1 on the SRAM views, the extraction corners
+  and the bump array stand.
+
 Release 1.3
 -----------
 

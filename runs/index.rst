@@ -363,3 +363,28 @@ a record beside this table.
      - 0
      - pipe 3,152, ECMP 2,900, top 942
      - 040-release-signoff
+   * - 042
+     - all, new layouts of the repaired RTL (c0b746a) at a65b782, figures
+       recorded
+     - SIGNOFF PASS for both partitions; the top fails its mutant check
+       alone (release 1.3's update window); flat timing, scan shift,
+       four-state reset and target checks pass
+     - pipe +14.5, ECMP +16.8, top +44.6, flat +33.5
+     - 0
+     - pipe +8.4, ECMP +9.4, top +10.2, flat +6.7 (FF)
+     - 0
+     - 0
+     - pipe 3,180, ECMP 2,916, top 945
+     - 042-release-1.4
+   * - 043
+     - all, from a clean checkout of e4b55d2, release bars (release 1.4)
+     - SIGNOFF PASS at every level; flat timing, scan shift, four-state
+       reset and target checks pass; hand-off gathered; standalone timing
+       misses the top's two shift-mode setup cases (router's timer)
+     - pipe +14.5, ECMP +16.8, top +44.6, flat +33.5
+     - 0
+     - pipe +8.4, ECMP +9.4, top +10.2, flat +6.7 (FF)
+     - 0
+     - 0
+     - pipe 3,180, ECMP 2,916, top 945
+     - 042-release-1.4
